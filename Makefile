@@ -1,36 +1,67 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-TOP      := gotland_lb
-CONFIG   := signoff/$(TOP).toml
-SIGNOFF  := signoff
-BUILD    := build
+TOP     := gotland_lb
+CONFIG  := signoff/$(TOP).toml
+SIGNOFF := signoff
+BUILD   := build
 
 export TMPDIR := /tmp
 
-.PHONY: help model bench ci-bench early check-floorplan ci signoff
+.PHONY: help model bench ci-bench early check-floorplan check-floorplan-bad selftest \
+	four-state occ-sim scan-shift slvt ci ci-flow
 
 help:
-	@echo "make model | bench | synth | floorplan | place | early | check-floorplan | ci | signoff"
+	@echo "make model | bench | synth | floorplan | place | place-check | early | check-floorplan | selftest | ci"
 
 # MODELS
+# Murphi models of the ordering rules; outside CI
 model:
 	$(MAKE) -C model
 
 # FUNCTION
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/bench
 
 ci-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci-bench
 
 include flow/flow.mk
 
-# EARLY SIGN-OFF ON THE PLACED DATABASE
+# PLACED DESIGN
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j 4 --out $(BUILD)/signoff/early
 
 check-floorplan: place
 	$(FLOOR_CHECK)
 
-ci: ci-bench early check-floorplan
+# The floorplan check must fail on a turned macro with a pin on the wrong side, and on an M9 setting.
+check-floorplan-bad: place
+	! CHECK_EDIT=tests/cases/check_floorplan/turned_macro.tcl $(FLOOR_CHECK) > $(BUILD)/logs/floorplan_bad_macro.log 2>&1
+	grep -q "FAIL" $(BUILD)/logs/floorplan_bad_macro.log
+	! SETTINGS=tests/cases/check_floorplan/wrong_layers.mk $(FLOOR_CHECK) > $(BUILD)/logs/floorplan_bad_layers.log 2>&1
+	grep -q "FAIL" $(BUILD)/logs/floorplan_bad_layers.log
+
+# OWN CHECKS
+selftest:
+	scripts/selftest.sh $(BUILD)/checks/selftest
+
+four-state: synth
+	scripts/four_state.sh $(FLOW_RESULTS)/1_2_yosys.v $(BUILD)/checks/four_state_synth
+
+occ-sim: synth
+	scripts/occ_sim.sh $(FLOW_RESULTS)/1_2_yosys.v $(BUILD)/checks/occ_synth
+
+scan-shift: place
+	scripts/scan_shift.sh --order $(FLOW_RESULTS)/scan_chains.txt $(PLACED_ODB) $(BUILD)/checks/scan_shift_placed
+
+slvt: place
+	DESIGN=$(PLACED_ODB) $(OPENROAD) scripts/slvt_share.tcl
+
+# CI
+ci-flow: place-check early check-floorplan check-floorplan-bad
+
+ci:
+	mkdir -p $(BUILD)/logs
+	$(MAKE) -j2 --output-sync=target ci-bench ci-flow
+	$(MAKE) selftest

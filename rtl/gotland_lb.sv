@@ -1,6 +1,6 @@
 // Flow-hash load-balancing splitter with eight egress outputs and a 512-bit pass-through bus.
 module gotland_lb #(
-  parameter int TABLE_ENTRIES = 256
+  parameter int TABLE_ENTRIES = 128
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic         core_clk,

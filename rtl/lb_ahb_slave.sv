@@ -79,11 +79,13 @@ module lb_ahb_slave (
   // An issued request is always answered by the core, which answers ERROR to any request that reaches it
   // in reset. Giving up on it here instead could report ERROR for an access that a short core reset let through.
   // A transfer that arrives in the last cycles of reset is held with wait states and run after the release.
+  // The hold lasts only while hready is low, because the interconnect drives hready high while the bus is
+  // in reset, so a state that powers up as HELD can't keep hreadyout low through hresetn.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hresp  <= 1'b0;
       hrdata <= '0;
-      if (transfer || state == HELD) begin
+      if (transfer || (state == HELD && !hready)) begin
         state     <= HELD;
         hreadyout <= 1'b0;
       end else begin

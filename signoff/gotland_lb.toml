@@ -29,3 +29,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# hclk keeps running in capture mode, where it clocks only the hclk mux's select stages
+[[timing.clock]]
+name = "hclk"
+modes = ["capture"]
+period_ns = 4.0
+uncertainty_ns = [0.01, 0.03]

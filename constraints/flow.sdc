@@ -1,0 +1,42 @@
+# CLOCKS
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name egr_clk -period 833.3 [get_ports egr_clk]
+create_clock -name hclk -period 4000 [get_ports hclk]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -setup 25 [get_clocks egr_clk]
+set_clock_uncertainty -setup 30 [get_clocks hclk]
+set_clock_uncertainty -setup 200 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# The flow times every mode at once, with test_mode and scan_en free so that shift paths get
+# hold repair. scan_clk reaches the registers only through the OCC and hclk muxes, in place of
+# the functional clocks, so the two never launch and capture one path.
+set_clock_groups -physically_exclusive -group scan_clk -group {core_clk egr_clk hclk}
+
+# A fanout limit for the flow alone, so that buffer trees are built for scan_en and the domain
+# resets before timing repair.
+set_max_fanout 24 [current_design]
+
+set core_clock core_clk
+set egress_clock egr_clk
+set register_clock hclk
+
+source constraints/environment.sdc
+source constraints/ports.sdc
+source constraints/crossings.sdc
+
+# TEST PORTS
+set scan [at_mean_arrival scan_clk]
+set test_inputs [get_ports {test_mode test_capture scan_in*}]
+set_input_delay {*}$scan -max 2000 $test_inputs
+set_input_delay {*}$scan -min 0 $test_inputs
+set_output_delay {*}$scan -max 2000 [get_ports scan_out*]
+set_output_delay {*}$scan -min 0 [get_ports scan_out*]
+
+# scan_en is bounded as in capture mode, one egress period into the OCCs and every scan enable,
+# which makes the flow build its tree.
+set_max_delay 833.3 -ignore_clock_latency -from [get_ports scan_en]
+# Its fall is synchronized in the OCCs, so no hold check applies from the port.
+set_false_path -hold -from [get_ports scan_en]

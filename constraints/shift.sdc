@@ -1,0 +1,22 @@
+# CLOCKS
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 200 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# TEST CONTROLS
+# In shift mode every OCC and the hclk mux pass scan_clk. The PLL branches are gated off, and
+# the OCC controllers that still run on them are timed in the functional and capture modes.
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_ports {core_clk egr_clk hclk}]
+
+source constraints/environment.sdc
+
+# PORTS
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival scan_clk]
+set data_inputs [get_ports -filter "direction == input" {in_* bus_* out*_credit ahb_* test_capture scan_in*}]
+set_input_delay {*}$scan -max 2000 $data_inputs
+set_input_delay {*}$scan -min 0 $data_inputs
+set_output_delay {*}$scan -max 2000 [all_outputs]
+set_output_delay {*}$scan -min 0 [all_outputs]
