@@ -1,0 +1,4 @@
+export TARGET_UTILIZATION = 0.48
+export MACRO_HALO         = 1.08
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M9
