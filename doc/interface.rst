@@ -86,7 +86,7 @@ egr_rst_n       in    1      egress domain reset, asynchronous assertion, active
 hresetn         in    1      AHB domain reset, asynchronous assertion, active low
 test_mode       in    1      1 in shift and capture
 scan_en         in    1      1 in shift
-test_capture    in    1      a rising edge starts one at-speed capture
+test_capture    in    1      a rising edge, sampled on scan_clk, starts one at-speed capture
 scan_in         in    16     chain inputs, chain i on bit i
 scan_out        out   16     chain outputs, meaningful only in shift
 ==============  ====  =====  ==============================================================
@@ -110,7 +110,8 @@ every port                      scan_clk                         shift          
 
 The resets are asynchronous and bounded by a maximum delay of 0.8333 ns to
 their synchronizers. ``scan_in`` and ``scan_out`` serve only in shift, so in
-func and capture they carry a false path with that reason.
+func and capture ``scan_in`` is held at 0 and ``scan_out`` carries a false path
+with that reason.
 
 Ingress link
 ============
@@ -248,6 +249,8 @@ Access
 - Every access is carried out in the core domain and holds ``hreadyout`` low
   until the core answers. With the core running and no request left over from
   an ``hresetn``, the data phase ends within 16 hclk cycles.
+- OKAY means that the access was carried out exactly once. ERROR means that it
+  was not carried out.
 - ERROR takes two cycles with ``hresp`` high in both and ``hreadyout`` low in
   the first.
 - A read returns the register's value in the core cycle in which the core
@@ -269,10 +272,10 @@ Address         Name                 Access  Reset            Content
 0x004           STATUS               RW1C    0x00000000       bit 0 TS_DECREASE, sticky, written 1 clears it
 0x008           HASH_SEED            RW      0xFFFFFFFF       CRC-32C initial value
 0x00C           MARKER_INTERVAL      RW      0x00000000       core cycles between markers, 0 stops them
-0x010           TABLE_ENTRIES        RO      parameter        table size (0x100 as planned)
+0x010           TABLE_ENTRIES        RO      parameter        table size (0x80 as built)
 0x014           DROP_COUNT           RO      0x00000000       packets dropped at a closed queue, wraps
 0x018           WATERMARK_LO         RO      0x00000000       W bits 31:0
-0x01C           WATERMARK_HI         RO      0x00000000       W bits 63:32
+0x01C           WATERMARK_HI         RO      0x00000000       W bits 63:32 as of the last read of WATERMARK_LO
 0x040 + 4k      PKT_COUNT k          RO      0x00000000       packets completely written to queue k, wraps
 0x800 + 4i      TABLE i              RW      i mod 8          bits 2:0 output number, i < TABLE_ENTRIES
 ==============  ===================  ======  ===============  ==========================================================
@@ -282,8 +285,12 @@ entries. A write to ``HASH_SEED`` or to a table entry applies to every packet
 whose first beat arrives after the write's data phase has ended, and a packet
 already looked up keeps its output. Packets in between may see either value.
 After a write of 0 to ``ENABLE`` has ended, no further ``in_credit`` pulse is
-sent. The two halves of W are read separately and can come from different
-values of W, so software reads HI, LO and HI again and repeats if HI changed.
+sent.
+
+A read of ``WATERMARK_LO`` returns W[31:0] and copies W[63:32] into a snapshot,
+which the next read of ``WATERMARK_HI`` returns. Reading LO and then HI
+therefore gives one consistent value of W. The snapshot is 0 after
+``core_rst_n``.
 
 Resets
 ======
@@ -291,29 +298,35 @@ Resets
 Each reset port is asserted asynchronously and released synchronously inside
 the block. A domain enters reset within three of its clock cycles after its
 port falls, and leaves it four cycles after the port rises, so its clock must
-run. Every reset pulse, alone or with the others, must last at least 64 ns
-with every clock running. State shared by two domains is cleared only when
-both are in reset, as at power-up.
+run. State shared by two domains is cleared only when both are in reset, as at
+power-up. Every reset must meet these widths, with every clock running:
+
+===========  ==================================  ==================================
+Reset        Low for at least                    High after release for at least
+===========  ==================================  ==================================
+core_rst_n   64 ns                               no limit
+egr_rst_n    64 ns                               no limit
+hresetn      8 ns, across two hclk rising edges  20 ns (five hclk cycles)
+All three    64 ns together at power-up
+===========  ==================================  ==================================
 
 ``core_rst_n`` alone:
 
-- Registers, table (entry i to output i mod 8), counters and W return to their
-  reset values. Packets in the holding FIFO and markers not yet handed to the
-  egress sides are lost.
+- Registers, table (entry i to output i mod 8), counters, W and the
+  ``WATERMARK_HI`` snapshot return to their reset values. Packets in the
+  holding FIFO and markers not yet handed to the egress sides are lost.
 - ``in_credit`` stays low, beats presented are ignored, and ``bus_out_valid``
   is low. After release the block grants credits afresh, the first within 16
   core_clk cycles.
-- Each output goes on sending the words already in its queue. After release its
-  queue is flushed: a packet in progress on the output is ended by one flush
-  word (``outK_last`` and ``outK_error`` set, ``outK_bytes`` = 0, data without
-  meaning, sent against a credit), the rest of the queue is discarded and the
-  waiting marker is dropped. New packets follow the flush, each whole. Packets
-  routed to an output whose flush still waits for a credit are dropped and
-  counted in ``DROP_COUNT``.
-- AHB accesses get ERROR while the slave sees the core in reset. An access that
-  starts 8 or more hclk cycles after ``core_rst_n`` rises is carried out. A
-  request that the core had not taken when it entered reset is never carried
-  out later.
+- Each output goes on sending the complete words already in its queue until
+  the queue is flushed, after release. A packet in progress on the output is
+  ended by one flush word (``outK_last`` and ``outK_error`` set,
+  ``outK_bytes`` = 0, data without meaning, sent against a credit), after which
+  the output sends nothing until the flush is done. The rest of the queue is
+  discarded and the waiting marker is dropped. New packets follow the flush,
+  each whole. Packets routed to an output whose flush still waits for a credit
+  are dropped and counted in ``DROP_COUNT``.
+- AHB accesses follow the rules given below under AHB requests and the core.
 
 ``egr_rst_n`` alone:
 
@@ -325,24 +338,36 @@ both are in reset, as at power-up.
   egr_clk cycles after release.
 - Every queued word and marker on the egress side is discarded. The core drops
   whole packets for every output from when it sees the egress reset until each
-  queue's flush has completed after release. A packet that was partly written
-  is dropped to its last word. Each dropped packet counts in ``DROP_COUNT``.
-  Packets completely written before the reset count in ``PKT_COUNT`` even when
-  the reset discards them.
+  queue's flush has completed after release. A packet that was partly written is dropped to its last word.
+  Each dropped packet counts in ``DROP_COUNT``. Packets completely written
+  before the reset count in ``PKT_COUNT`` even when the reset discards them.
 - After release every output starts with a whole packet or a marker. Ingress,
   registers and the bus are untouched.
 
 ``hresetn`` alone:
 
 - The AHB slave is cleared. Traffic and registers are untouched.
+- While ``hresetn`` is low the interconnect drives ``ahb_hready`` high (its
+  data-phase select is reset) and every master drives ``htrans`` IDLE.
 - From the third hclk cycle after ``hresetn`` falls until release,
-  ``hreadyout`` is high and ``hresp`` low. The master drives ``htrans`` IDLE
-  while ``hresetn`` is low. A transfer in progress when ``hresetn`` falls is
-  abandoned. A request already passed to the core is carried out once or not at
-  all.
-- An access may start in the first hclk cycle after ``hresetn`` rises. It is
-  held with wait states until the slave has left reset and the core has
-  answered any request from before the reset, and it is then carried out.
+  ``hreadyout`` is high and ``hresp`` low. A transfer in progress when
+  ``hresetn`` falls is abandoned.
+- The slave's address phase registers are not reset. A transfer whose address
+  phase falls between ``hresetn`` rising and the slave's release, four hclk
+  cycles later, is held with wait states. It is carried out once the slave has
+  left reset and the core has answered any request from before the reset.
+
+AHB requests and the core:
+
+- A request that the slave has passed to the core is always answered by the
+  core. The core answers ERROR to any request that reaches it while it or the
+  slave is in reset, and never carries that request out.
+- While the slave sees the core in reset, every new access gets ERROR and no
+  request is passed. An access that starts 8 or more hclk cycles after
+  ``core_rst_n`` rises is carried out.
+- A request that is still in the core's synchronizer when a core reset shorter
+  than about 15 ns ends is carried out and answered OKAY. With the 64 ns
+  minimum, no request issued before a core reset is carried out after it.
 
 First transfer after each reset:
 
@@ -358,49 +383,54 @@ hresetn       an AHB access in the first hclk cycle, carried out after wait stat
 Test mode
 =========
 
-The test controller keeps scan_clk running at 100 MHz through the whole test,
-and keeps core_clk and egr_clk running. It changes ``test_mode`` only while
-``scan_en`` and ``test_capture`` are low, and waits 8 scan_clk cycles after
-each change before it shifts or sends traffic. It changes ``scan_en`` and
-``test_capture`` only within 2.0 ns after a scan_clk rising edge. In test mode
-the reset ports act on their domains directly, and they are held high during
-shift.
+In test mode (``test_mode`` high) each OCC passes scan_clk to its domain while
+``scan_en`` is high and two pulses of its PLL clock per capture trigger while
+``scan_en`` is low. The hclk domain runs on scan_clk throughout test mode. The
+reset ports act on their domains directly, bypassing the synchronizers, and
+are held high during shift. They do not disturb the OCCs.
 
-Shift and the clocks:
+The test controller must follow this protocol at the pins:
 
-- With ``scan_en`` high, every chain shifts on each scan_clk rising edge. The 16
-  chains run from ``scan_in[i]`` to ``scan_out[i]``. Each lies in one clock
-  domain, and every flop inverts, so a chain's parity is its length mod 2.
-- The hclk domain follows ``scan_en`` at once. The core and egress domains lag
-  by one edge when shift starts: the first rising edge after ``scan_en`` rises
-  does not reach them, and they shift from the second. The hclk chain therefore
-  takes one shift more per load, and its patterns carry one extra bit.
-- From the first rising edge after ``scan_en`` falls, no scan_clk edge reaches
-  the core and egress domains. Each OCC then passes exactly two pulses of its
-  PLL clock per rising edge of the sampled ``test_capture``, none while
-  ``scan_en`` is high (a rising edge then starts nothing), and never a cut
-  pulse. The hclk domain captures on every scan_clk rising edge with
-  ``scan_en`` low.
+=============  ==================================================================================
+Step           Rule
+=============  ==================================================================================
+Clocks         core_clk, egr_clk, hclk and scan_clk run throughout test. hclk is needed for the
+               hclk mux to hand over in both directions.
+Control edges  ``test_mode``, ``scan_en`` and ``test_capture`` change only within 2 ns after a
+               scan_clk rising edge.
+Entry          ``test_mode`` rises while ``scan_en`` is low. The PLL branches close within three
+               PLL cycles. ``scan_en`` then stays low, and no shift or traffic starts, for at
+               least 8 scan_clk cycles, which covers the hclk mux handover.
+Shift          Every chain shifts on exactly the scan_clk rising edges at which ``scan_en`` is
+               high, starting with the first edge after ``scan_en`` rises.
+Trigger        With ``scan_en`` low, ``test_capture`` rises after a scan_clk rising edge R0 and
+               is sampled at the next, R1.
+Bursts         Each OCC gives exactly two consecutive full-width pulses of its PLL clock, which
+               end within 5.5 ns of R1. ``scan_en`` stays low until after R2, the edge that
+               follows R1.
+Rearm          ``test_capture`` must be sampled low before the next trigger. A level held high
+               gives one burst only.
+Exit           ``test_mode`` falls at least 10 ns after ``scan_en`` fell. PLL pulses resume
+               within three PLL cycles, whole. Traffic waits 8 scan_clk cycles.
+=============  ==================================================================================
 
 One at-speed capture, with the values held at each scan_clk rising edge:
 
 ====  =======  ============  ===========================================  =====================
-Edge  scan_en  test_capture  Core and egress                              hclk domain
+Edge  scan_en  test_capture  Core and egress domains                      hclk domain
 ====  =======  ============  ===========================================  =====================
-s0    1        0             last shift of the load                       last shift
-s1    0        0             no edge                                      capture
-s2    0        1             ``test_capture`` sampled, two PLL pulses     capture
-                             before s3
-s3    0        1             no edge                                      capture
-s4    0        0             no edge                                      capture
-s5    1        0             no edge                                      first shift of unload
-s6    1        0             first shift of unload                        shift
+S     1        0             last shift of the load                       last shift
+R0    0        0             no edge                                      capture
+R1    0        1             two PLL pulses, ended before R1 + 5.5 ns     capture
+R2    0        0 or 1        no edge                                      capture
+R3    1        0 or 1        first shift of the unload                    first shift
 ====  =======  ============  ===========================================  =====================
 
-``scan_en`` must be low at one edge or more before the edge that samples
-``test_capture`` high, and at two or more after it, and ``test_capture`` must be
-low again before the next capture. In ``func`` (``test_mode`` low) ``scan_en``
-must be low and ``test_capture`` is ignored.
+R0 may follow S at once, as shown, or later, and the hclk domain captures on
+every edge at which ``scan_en`` is low. The 16 chains run from ``scan_in[i]``
+to ``scan_out[i]``. Each lies in one clock domain, and every flop inverts, so a
+chain's parity is its length mod 2. In ``func`` (``test_mode`` low)
+``scan_en`` must be low and ``test_capture`` is ignored.
 
 Where requests meet
 ===================
@@ -415,10 +445,12 @@ Two lanes and one queue                             Cannot happen. A lane holds 
                                                     word, and the other lane takes no packet for a held output.
 A marker and a packet on one output                 A marker goes only between packets, and ahead of the next
                                                     packet when both are ready.
-AHB access during a core reset                      ERROR. An access that the core took just before the reset may
-                                                    have run, and the reset clears its effect.
-AHB access during ``hresetn``                       None starts, because the master drives IDLE in reset. A request
-                                                    already in the core runs at most once, see section Resets.
+AHB access during a core reset                      ERROR, and the access is not carried out. An access that the
+                                                    core carried out just before the reset gets OKAY, and the
+                                                    reset clears its effect.
+AHB access during ``hresetn``                       None starts, because the masters drive IDLE in reset. A request
+                                                    already passed to the core is carried out at most once, see
+                                                    section Resets.
 A credit in the cycle a word is sent                Both count, and the credit count is unchanged. At 255 a credit
                                                     with no word sent is lost.
 ``MARKER_INTERVAL`` written with a marker pending   Markers already made are still sent. The interval restarts at
@@ -427,7 +459,8 @@ W1C of ``TS_DECREASE`` and a new decrease           In one core cycle the bit st
 ``PKT_COUNT`` read while it increments              The count before that cycle's increment. At the ports, any
                                                     value between the counts at the start and end of the access.
 ``DROP_COUNT`` read while it increments             As for ``PKT_COUNT``.
-W read in two halves while W moves                  The halves can mix two values of W, see section Register map.
+W read while W moves                                ``WATERMARK_LO`` then ``WATERMARK_HI`` gives one value of W.
+                                                    A HI read returns the upper half of W as of the last LO read.
 A full queue and the lane writing it                The lane stalls and nothing is lost. The other lane goes on
                                                     with other outputs.
 An ingress beat and an ``in_credit`` pulse          Independent. The credit counts from the next cycle.

@@ -15,10 +15,11 @@ west edge to the capture engine east of it, through two register stages.
 
 The block is one flat level, ``gotland_lb``, in ASAP7. The core runs at
 1.0 GHz, the outputs at 1.2 GHz and the register interface at 250 MHz. It
-holds ten ``fakeregfile_128x64`` macros and about 48,000 placed cells, and is
-signed off in the modes ``func``, ``shift`` and ``capture`` at the slow and fast
-corners. What is seen at the ports and registers, including the parsing and
-hash rules, is specified in the Gotland-LB interface.
+holds ten ``fakeregfile_128x64`` macros and, with ``TABLE_ENTRIES`` = 128,
+67,672 cells after synthesis. Sign-off covers the modes ``func``, ``shift``
+and ``capture`` at the slow and fast corners. What is seen at the ports and
+registers, including the parsing and hash rules, is specified in the
+Gotland-LB interface.
 
 Data flow
 ---------
@@ -37,8 +38,9 @@ Data flow
 - The ingress writes each beat to both banks of the holding FIFO at one
   address. The parser keeps the first six beats (96 bytes) of a packet, and the
   hash and table turn its five-tuple into an output number.
-- The descriptor FIFO (32 entries, flops) holds each packet's output and start
-  address until a lane takes it, once the packet is whole in the holding FIFO.
+- The descriptor FIFO (32 entries, flops) holds each packet's output, start
+  address and timestamp until a lane takes it, once the packet is whole in the
+  holding FIFO. The timestamps give the watermark W.
 - Two lanes copy packets into the output queues, one 64-bit word per cycle
   each.
 - Each queue is one macro, written on core_clk and read on egr_clk, with the
@@ -86,16 +88,49 @@ on their ports, and selects the mode by case analysis on ``test_mode`` and
 ``scan_en`` (func 0 and 0, shift 1 and 1, capture 1 and 0). Core and egress are
 timed apart in capture.
 
-Each OCC contains a glitch-free mux between its PLL clock and scan_clk, and its
-own clock gate on the PLL branch with the gate's test enable tied low. The gate
-is enabled by (not ``test_mode``) or the capture window. The window opens on a
-rising edge of the synchronized ``test_capture`` level while the synchronized
-``scan_en`` is low, and lasts exactly two PLL cycles. The PLL branch is closed
-before the mux moves to scan_clk and stays closed when it returns, so no PLL
-edge reaches a flop while ``scan_en`` is high. The generic ``lb_clock_gate``
-takes ``scan_en`` as its test enable, so it serves only functional gating.
-The procedure that the test controller follows is given in the Gotland-LB
-interface, section Test mode.
+OCC
+---
+
+Each OCC has two gated branches whose outputs are ORed into the domain clock.
+
+- The PLL branch is an ICG on the PLL clock, enabled by (not ``test_mode``) or
+  the capture window. ``test_mode``, ``scan_en`` and the sampled
+  ``test_capture`` level each pass an ``lb_sync`` into the PLL domain, so a
+  change of ``test_mode`` cannot cut a pulse. The branch closes within three PLL
+  cycles of ``test_mode`` rising.
+- The scan branch is an ICG on scan_clk, enabled by ``test_mode`` and
+  ``scan_en``. Because ``scan_en`` changes only shortly after a scan_clk rising
+  edge, the ICG latch passes whole pulses with no dead cycle. The scan_clk rising
+  edges after ``scan_en`` rises are passed from the first one on.
+- The capture window opens on a rising edge of the synchronized capture level
+  while the synchronized ``scan_en`` is low, and lasts exactly two PLL cycles.
+  It cannot reopen until the level has been low. A level that is already high
+  when the OCC leaves reset opens nothing.
+- Both ICGs have their test enable tied low, so ``scan_en`` never opens the PLL
+  branch. The generic ``lb_clock_gate`` with ``scan_en`` as test enable serves
+  only functional gating.
+- The port reset of each domain reaches its OCC only in func, so test patterns
+  can drive the resets without disturbing the OCCs.
+
+The OR replaces the glitch-free mux of the first plan. It is safe because the
+test protocol never lets both branches pass a pulse at once. The hclk test mux
+(``lb_clock_mux``) remains a glitch-free mux, handing over on the falling
+edges of both clocks. The protocol that the test controller follows is given
+once, in the Gotland-LB interface, section Test mode.
+
+Modes in the constraints
+------------------------
+
+- The ``func`` constraints hold ``test_mode``, ``scan_en`` and scan_clk at 0,
+  so the OCCs and the hclk mux pass their functional clock.
+- The ``shift`` constraints hold ``test_mode`` and ``scan_en`` at 1 and the PLL
+  clocks and hclk at 0. Only scan_clk is created.
+- The ``capture`` constraints hold ``test_mode`` at 1 and ``scan_en`` at 0.
+  ``scan_en`` is low from a scan_clk period before the trigger until both
+  bursts have ended, so the bursts are timed with it at 0, and its edges are
+  timed against scan_clk in shift.
+- hclk is created in capture as well, where it clocks only the select stages of
+  the hclk mux. Its paths to scan_clk are bounded as a crossing.
 
 Resets
 ======
@@ -115,14 +150,39 @@ Resets
 - In test mode the synchronizers are bypassed and the port resets drive the
   domain resets directly.
 
-The write pointer of a queue never adopts a value. After a reset on either
-side, the core side of queue k accepts no writes and raises ``stop_req`` once
-both domains are out of reset. The egress side ends a packet in progress with an
-error word, sets its read pointer to the synchronized write pointer, clears its
-marker slot and raises ``stop_ack``. The core side then drops ``stop_req`` and
-reopens the queue, and writing resumes at the next packet's first word. What
-each reset does at the ports is given in the Gotland-LB interface, section
-Resets.
+The minimum reset widths and what each reset does at the ports are given in the
+Gotland-LB interface, section Resets.
+
+Queue flush
+-----------
+
+The write pointer of a queue never adopts a value. Only the read side adopts
+the write pointer, after the core side has stopped writing.
+
+- The request ``flush_req`` (core) and the acknowledge ``flush_ack`` (egress)
+  are toggles. They are never withdrawn and are cleared only while both domains
+  are in reset.
+- The core side stops writing at its own reset and whenever it sees the level
+  ``egress_down`` from the egress side, which is high while the egress is in
+  reset or waiting for its flush. Even a very short egress reset therefore
+  stops writing.
+- Once out of reset, the core side flips ``flush_req``. The egress side serves
+  the request only after both resets have been released for seven egress
+  cycles, because until then the core may still be clearing its pointer.
+- The egress ends a packet in progress with one terminating word, then sets
+  its read pointer to the synchronized write pointer, empties its prefetch and
+  clears its marker slot. After the terminating word it sends nothing until
+  the flush is done, even if a new core reset postpones the flush.
+- After its own reset the egress reads nothing until it has flushed.
+- The egress flips ``flush_ack`` four cycles after the read pointer jump, so
+  the core's free count already holds the new pointer when writing reopens at
+  the next packet's first word.
+
+The first version used a four-phase level handshake (``stop_req`` and
+``stop_ack``). It failed in the queue's unit reset sweep. A core reset during
+the acknowledge dropped the request, and the late acknowledge of the old
+request then completed the next one, so the core wrote while the egress
+flushed. Toggles that are never withdrawn leave no such stale answer.
 
 Memories
 ========
@@ -196,10 +256,11 @@ Output queues and the credit figure
 -----------------------------------
 
 A credit that meets waiting data must give the next word within 6 egress
-cycles. The egress keeps a prefetch pipeline of P words already read from the
-macro, so the credit path is only input register, credit count and output
-register, about three cycles. The rest of the budget covers the late macro read
-data and the marker decision.
+cycles. The egress keeps a prefetch of P words already read from the macro, so
+the credit path is only input register, credit count and output register,
+about three cycles. The rest of the budget covers the late macro read data and
+the marker decision. As built the prefetch holds two words and one more read
+can be in flight, so P is at most 3.
 
 The queue must cover its own pointer loop at full write rate. A word written at
 a core edge is seen by the egress after one core and up to three egress cycles
@@ -227,9 +288,9 @@ with the next word to send, n (read pointer less the P words in prefetch), in
 
 The marker counts as reached at capture when (tag - n) mod 512 is 0 or above
 160, and later when n equals the tag. Both ranges fit the 512 codes as long as P
-is at most 32 and m at most 48. We expect P of about 3 and m below 16. With 8-bit
-pointers the two ranges overlap, and no threshold can tell an early marker from
-a late one.
+is at most 32 and m at most 48. P is at most 3 and we expect m below 16. With
+8-bit pointers the two ranges overlap, and no threshold can tell an early
+marker from a late one.
 
 Bench figures
 -------------
@@ -241,137 +302,173 @@ one output, at least 500), ``FIGURE bus_latency_cycles`` (exactly 2) and
 activity for power. The random run prints ``FIGURE random_beats_per_kcycle``,
 which the README reports against 1,000.
 
+Cell count
+----------
+
+The architecture's first estimates are set against single-unit Yosys
+syntheses below. The parser, hash and table figures are generic Yosys cells.
+The others are mapped to ASAP7 RVT at the slow corner.
+
+==========================================  ===========  ========================================
+Unit                                        Cells        First estimate
+==========================================  ===========  ========================================
+``lb_parser``                               5,723        6,000
+``lb_hash``                                 5,215        6,000
+``lb_table``, 128 entries                   1,917        3,000 at 256 entries
+``lb_ingress``                              825          5,000 with holding FIFO and distributor
+``lb_hold_fifo``                            207
+``lb_distributor``                          16,241
+``lb_out_queue``, eight of 4,492            35,936       16,000
+``lb_marker``                               1,365        2,000
+``lb_regs``                                 1,958        2,000 with the AHB slave
+``lb_ahb_slave``                            323
+``lb_bus_pipe``                             1,030        1,500
+Clock and reset wrappers                    114          not estimated
+Sum of units                                70,854       41,500
+Top, flat synthesis at 128 entries          67,672       47,700 with 15% for scan, tree and repair
+==========================================  ===========  ========================================
+
+The clock and reset wrappers are two ``lb_occ`` of 34 cells, ``lb_clock_mux``
+of 19 and three ``lb_reset_sync`` of 9. The top was synthesized by the flow
+(Yosys with ABC), which inserted 132 functional clock gates. It holds 18,204 flops, 18,161 of them in the scan
+chains. The sum of the units is not the top's count, partly because three of
+the figures are generic cells and partly because the flat synthesis optimizes
+across unit boundaries.
+
+Two units account for most of the difference from the estimates:
+
+- ``lb_distributor`` has 3,753 flops. 2,048 of them are the 64-bit timestamps
+  of the 32 descriptors, which W needs and the estimate left out.
+- Each ``lb_out_queue`` has 1,196 flops, 640 of them sideband (128 words of
+  5 bits). ASAP7 has no flop with an enable, so a flop that holds its value
+  needs a mux in front of it unless it sits behind a clock gate. The flow gates
+  only groups of eight or more flops with one enable, and a sideband word is
+  five bits, so the sideband flops stay ungated and each carries a mux.
+
+Table size
+----------
+
+At 256 entries the top synthesized to 71,353 cells (18,619 flops, ten macros),
+and at 128 entries to 67,672. ``lb_table`` alone grows from 1,917 cells at 128
+entries to 3,787 at 256 and 7,776 at 512. The design is above the planned
+50,000 cells at every accepted table size, so the smallest comes nearest and
+``TABLE_ENTRIES`` is set to 128.
+
 Floorplan
 =========
 
 Outline
 -------
 
-The outline is a 2:1 rectangle, long side east-west, sized for 48% utilization
-of cells and macros over the core. Every chain flop is counted at SDFHx1 area
-(0.3645 µm²) rather than DFFHQNx1 (0.2916 µm²), because the scan swap comes after
-the floorplan. On 10,000 chain flops the swap adds 729 µm², or 3% of the core.
+The outline is a 2:1 die, long side east-west, sized for 48% utilization of
+cells and macros over the core from the first synthesis. Every chain flop is
+counted at its SDFH area rather than DFFHQN, because the scan swap comes after
+the floorplan. The core keeps a 2.16 µm margin on all four sides for the port
+buffers.
 
-==============================  ========  ==================  ===========
-Item                            Count     Unit area (µm²)     Area (µm²)
-==============================  ========  ==================  ===========
-Chain flops at SDFHx1 area      10,000    0.3645              3,645
-Other cells (assumed mean)      37,700    0.122               4,600
-``fakeregfile_128x64``          10        280.9               2,809
-Total                                                         11,054
-==============================  ========  ==================  ===========
+==============================================  ===========
+Item                                            Area (µm²)
+==============================================  ===========
+Cells, chain flops at SDFH area                 11,304
+``fakeregfile_128x64``, ten of 280.9            2,809
+Total                                           14,113
+Core at 48%                                     29,402
+==============================================  ===========
 
-At 48% the core is 23,030 µm², which is 214.6 x 107.3 µm at 2:1. We round it to
-whole rows and sites, 214.92 x 107.46 µm (398 rows of 0.27 µm), about
-215 x 107 µm. ``TABLE_ENTRIES`` of 512 would double the table and add about
-1,300 µm² (6%) of core, so the outline is resized with it. The rule stays the
-same when the first synthesis replaces the estimates: chain flops at SDFHx1
-area, other cells at their mapped area, 15% for scan, tree and repair on the
-synthesized count, 48%, 2:1.
-
-Cell count by unit
-------------------
-
-The figures below are the plan's first estimates. They will be replaced by the
-counts of the first synthesis, and the outline derived again from them.
-
-=========================================  =================
-Unit                                       Cells (estimate)
-=========================================  =================
-Parser                                     6,000
-Hash                                       6,000
-Table, 256 entries                         3,000
-Ingress, holding FIFO and distributor      5,000
-Output queues and egress                   16,000
-Marker                                     2,000
-Registers and AHB slave                    2,000
-Bus                                        1,500
-Sum                                        41,500
-Scan, tree and repair (15%)                6,200
-Total                                      47,700
-=========================================  =================
-
-The eight queues' sideband flops alone are 8 x 128 x 5 = 5,120 of the estimated
-10,000 chain flops.
+With a 2:1 die and the margin, the core is 244.73 x 120.15 µm, rounded to whole
+rows (0.27 µm) and sites (0.054 µm), and the die 249.05 x 124.47 µm (ratio
+2.001). After the scan swap and the port buffers, the floorplan of run r01
+measures 48.5% utilization. The first estimate of 215 x 107 µm assumed 47,700
+cells and 10,000 chain flops.
 
 Macro placement
 ---------------
 
 ====================  ==================  =====================================================
-Macros                Orientation         Place
+Macros                Orientation         Place (lower left, µm)
 ====================  ==================  =====================================================
-Holding FIFO banks    MY (pins east)      upright at the west above the bus band, one above the
-                                          other, inward of the ingress pins
-Queues 0, 2, 4, 6     R270 (pins north)   north row, column c holds queue 2c
-Queues 1, 3, 5, 7     R270 (pins north)   south row, column c holds queue 2c + 1
+Holding FIFO banks    MY (pins east)      stacked at x 8.16, bank 1 at y 43.4 and bank 0 at
+                                          y 79.2, centred on the ingress pins
+Queues 0, 2, 4, 6     R270 (pins north)   north row at y 91.1
+Queues 1, 3, 5, 7     R270 (pins north)   south row at y 60.0
 ====================  ==================  =====================================================
 
-Column c lies under the pins of out(2c) and out(2c+1). Turned, a queue macro is
-33.6 µm wide and 8.36 µm high. Each queue's egress logic sits on its pin side,
-for the north row in the strip along the north edge, for the south row in the
-channel between the rows. Outputs of the south row cross the north row on M5
-and M7, which the macro does not block (its obstruction covers M1 to M4). Each
-queue macro is placed so that its pin centres fall on M5 tracks (pitch
-0.048 µm), and with its 0.144 µm pin pitch every pin then has a track of its
-own. Halos are 2.16 µm (eight rows) on the pin edge and 1.08 µm elsewhere, and
-the channels between macros carry placement blockages.
-
-Across the width we plan about 15 µm for the holding FIFO strip, 40 µm for the
-parser, hash and table in the west-centre, and four queue columns of about
-39.6 µm. From the north edge down, the queue columns take a 12 µm egress strip,
-the north row with halos (11.6 µm), a 12 µm channel, the south row (11.6 µm),
-about 30 µm for the distributor and sideband flops, and the 30.24 µm bus band.
+- Column c holds queues 2c and 2c + 1 and is centred under the pins of out(2c)
+  and out(2c + 1). The columns start at x 37.3, 92.4, 147.5 and 202.6 µm.
+  Turned, a queue macro is 33.6 µm wide and 8.36 µm high.
+- The queue band takes the queues' share of the flops out of the core height
+  (9,524 of 18,352 sequential cells, 62.4 µm). It holds an egress strip of 22.8 µm along
+  the north edge, the north row, a channel of 22.8 µm and the south row. The
+  egress logic of the north row lies in the strip and that of the south row in
+  the channel.
+- Outputs of the south row cross the north row on M5 and M7, which the macro
+  does not block (its obstruction covers M1 to M4).
+- Each queue macro is placed so that its pin centres fall on M5 tracks (pitch
+  0.048 µm), and with its 0.144 µm pin pitch every pin then has a track of its
+  own. The holding FIFO macros are aligned to M4 tracks.
+- Halos are 1.08 µm wide all round. The slot between the two holding FIFO banks
+  carries a hard blockage, and the gaps between the macros of each row carry
+  soft blockages.
 
 Pins
 ----
 
-West and east pins are on M4 and M6, north and south pins on M5 and M7. The
-track counts below are for the 214.92 x 107.46 µm outline (M4 and M5 at
-0.048 µm, M6 and M7 at 0.064 µm).
+Pins are placed by ``flow/pins.tcl`` at even steps, each on the nearest track,
+alternating between two layers (M4 and M6 on the west and east edges, M5 and M7
+on the north and south edges). Positions below are on the 249.05 x 124.47 µm
+die.
 
-===========================  ======  ========  ====================  ==================================================
-Side, group                  Ports   Layers    Tracks on the edge    Pitch and span
-===========================  ======  ========  ====================  ==================================================
-West, ingress                201     M6        1,679 M6              0.128 µm (every second track), 25.7 µm
-West, bus in                 513     M4, M6    2,238 M4, 1,679 M6    0.096 µm on M4, 0.128 µm on M6, 28.1 µm
-East, bus out                513     M4, M6    2,238 M4, 1,679 M6    as bus in, level with it
-North, out0 to out7          576     M5, M7    4,477 M5, 3,358 M7    0.384 µm on each layer (8 M5 or 6 M7 tracks),
-                                                                     alternating, 13.8 µm per output
-South, AHB, clocks, test     135     M5, M7    4,477 M5, 3,358 M7    as north, clock pins on M7 with an empty slot on
-                                                                     each side, 27.5 µm
-===========================  ======  ========  ====================  ==================================================
+===========================  ======  ========  ==============================  ==========================
+Side, group                  Ports   Layers    Span (µm)                       Step
+===========================  ======  ========  ==============================  ==========================
+West, bus in                 513     M4, M6    y 3.2 to 27.8                   0.048 µm
+West, ingress                201     M4, M6    y 35.8 to 120.3                 0.42 µm
+East, bus out                513     M4, M6    as bus in, level with it        0.048 µm
+North, out0 to out7          576     M5, M7    x 26.5 to 246.9, 27.5 per out   0.38 µm
+South, AHB, clocks, test     135     M5, M7    x 74.7 to 174.3                 0.74 µm
+===========================  ======  ========  ==============================  ==========================
 
-The ingress pins use M6 only, because M4 is blocked over the holding FIFO
-macros and ``in_data`` crosses them to the ingress registers east of them. The
-north pins use 6.4% of the M5 tracks and 8.6% of the M7 tracks on that edge,
-which leaves the rest for the south row's outputs and the straps. Pin slots
-under a supply strap are skipped. Outputs are ordered out0 at the west to out7
-at the east, in the fabric's order.
+- The outputs start east of the holding FIFO and its 10 µm channel, in the
+  fabric's order (out0 at the west to out7 at the east). They take 6.3% of the
+  M5 tracks and 8.4% of the M7 tracks along their span, which leaves the rest
+  for the south row's outputs and the straps.
+- The south group runs from ``scan_in`` through the AHB ports, the resets, the
+  clocks and the test controls to ``scan_out``. The clock pins lie between x 156
+  and 162 µm.
 
 Bus band
 --------
 
-The 513 bus nets (valid and 512 data bits) run east-west along the south edge on
-M4 and M6, with stage 1 near the west pins and stage 2 near the east pins. We
-give the bus half of the horizontal tracks in the band. That is 10.4 M4 and 7.8
-M6 tracks per µm, 18.2 nets per µm, so the bus needs 28.1 µm. The band is 112
-rows (30.24 µm), which also holds the bus pin spans. The 1,026 bus flops take
-374 µm² of the band's 6,500 µm², so the band's rows stay open to the AHB slave,
-registers and reset synchronizers and to logic spilling from the west-centre.
-The band takes no tracks or rows from the distribution fanout above it.
+The 513 bus nets (valid and 512 data bits) run east-west along the south edge,
+with stage 1 at the west pins and stage 2 at the east pins. The pins are packed
+at 0.048 µm on M4 and M6, so the bus spans 24.6 µm and the band, 1 µm above the
+top pin, is 26.6 µm high. The band has about 970 horizontal M4 and M6 tracks,
+and the bus needs 513 of them.
+
+- Each stage is held during global placement in a box at its end of the band,
+  11.7 µm wide, sized for its 514 cells at SDFH area and 60% density. The boxes
+  are freed after global placement, so repair and legalization can move the
+  cells as any other.
+- Two soft blockages keep the rest of the band, apart from the middle of the
+  south edge with its pins, clear of the distribution logic above it.
+- The middle of the band, next to the south pins, stays open to the AHB slave
+  and the reset synchronizers.
 
 Power grid
 ----------
 
-- M1 rails under the rows, M5 and M6 straps, and M7 straps that are the block's
-  supply pins.
-- The holding FIFO macros stand upright, so their M4 supply bars run east-west
-  and the M5 straps cross them.
-- The queue macros are turned, so their M4 bars run north-south, parallel to M5,
-  and an M5 strap may touch none of them. M6 straps cross them instead, with
-  stacked M4 to M6 vias, and the M6 pitch puts at least one VDD and one VSS strap
-  over every turned macro (8.36 µm high). M5 straps stop short of the pin edge to
-  keep pin access free.
+- M1 and M2 rails under the rows, M5 straps (0.12 µm at a 5.4 µm pitch), M6
+  straps (0.288 µm at 5.4 µm) and M7 straps (0.288 µm at 10.8 µm) that are the
+  block's supply pins.
+- The holding FIFO macros stand upright, so their M4 supply bars run east-west.
+  Extra M5 straps at a 2.7 µm pitch cross them and connect to the bars.
+- The queue macros are turned, so their M4 bars run north-south, parallel to
+  M5, and an M5 strap may touch none of them. M6 straps cross them instead and
+  reach the bars through stacked M4 to M6 vias. The M6 pitch puts at least one
+  VDD and one VSS strap over every turned macro (8.36 µm high).
+- The core M5 straps are left out over the turned queue macros. The first plan
+  had them stop short of the pin edge. Leaving them out loses no connection,
+  because M5 reaches none of those bars, and it keeps the M5 pin access free.
 - Static IR drop is held to 3% per rail from the M7 supply pins, with 3 mW per
   macro. Because that figure rests on the macro's typical view, the drop is an
   estimate.
@@ -387,17 +484,20 @@ and skew within 80 ps per domain.
 Part                   Budget    How
 =====================  ========  ==============================================================
 Trunk, pin to OCC      100 ps    M5 and M7, with the clock wire model on those layers
-OCC, mux and gate      90 ps     fastest Vt
+OCC, gates and OR      90 ps     fastest Vt
 Tree                   230 ps    fastest Vt, functional clock gates near the top
 Insertion              420 ps    own script after clock tree synthesis, trial tree after placement
 Skew                   80 ps     per domain, same script
 =====================  ========  ==============================================================
 
-Each OCC is placed at the centre of its domain's sinks (OCC B in the north
-band among the egress sinks), not at the pins, because a south-edge OCC with a
-full tree behind it reaches about 470 ps. The clock pins sit near the middle of
-the south edge. At-speed capture times the macro reads through the OCCs at
-full rate, so those paths are estimates like every macro path.
+Each OCC is placed at the centre of its domain's sinks, not at the pins,
+because a south-edge OCC with a full tree behind it reaches about 470 ps. During
+global placement OCC A is held near the middle of the die, between the bus band
+and the south queue row, and OCC B in the channel between the queue rows,
+between columns 1 and 2. In run r01 they were placed at (123, 42) µm and
+(135, 77) µm. The ICGs, the OCC gates and the hclk mux gates are swapped to
+SLVT before placement. At-speed capture times the macro reads through the OCCs
+at full rate, so those paths are estimates like every macro path.
 
 Crossings
 =========
@@ -412,13 +512,15 @@ Crossing                                             Direction             Bits 
 Write pointers, Gray                                 core to egress        8 x 9        0.6 ns
 Read pointers, Gray                                  egress to core        8 x 9        0.6 ns
 Word sideband, qualified by the write pointer        core to egress        8 x 128 x 5  0.8333 ns
-Flush ``stop_req`` and ``stop_ack``                  both ways             8 + 8        0.8333 ns
+Flush toggles ``flush_req`` and ``flush_ack``        both ways             8 + 8        0.8333 ns
+``egress_down``                                      egress to core        8            0.8333 ns
 Marker register {W, tag}, qualified by its toggle    core to egress        8 x 73       0.8333 ns
 Marker request and acknowledge toggles               both ways             8 + 8        0.8333 ns
-Reset-state indicators                               core, egress, hclk    4            0.8333 ns
+Reset-state indicators                               core, egress, hclk    8 + 8 + 2    0.8333 ns
 AHB request (toggle, write, address, data)           hclk to core          44           0.8333 ns
 AHB answer (toggle, error, data)                     core to hclk          34           0.8333 ns
-``test_capture`` level and ``scan_en``               into each OCC         2 x 2        0.8333 ns
+``test_mode``, ``scan_en`` and capture level         into each OCC         2 x 3        0.8333 ns
+hclk mux select stages                               hclk and scan_clk     2            0.8333 ns
 ===================================================  ====================  ===========  ==========
 
 The Gray bits get 0.6 ns because the bound ignores clock latency, and up to
@@ -450,24 +552,28 @@ Any port in shift     10,000 - 2,000 - 200 ps                7,800 ps
 
 388 ps is room for a wire and a buffer, not logic, so every ``outK_*`` output
 comes straight from a flop near its pin and every ``outK_credit`` goes straight
-into one. ``scan_in`` and ``scan_out`` serve only in shift and carry a false
-path with that reason in func and capture.
+into one. ``scan_in`` and ``scan_out`` serve only in shift. In func and capture
+``scan_in`` is held at 0 by case analysis and ``scan_out`` carries a false path
+with that reason.
 
 Scan
 ====
 
 - Full scan with 16 chains, each in one clock domain and balanced within it. The
   chains are shared out in proportion to each domain's chain flops, with at
-  least one for the hclk domain. About 10,000 chain flops give about 660 on the
-  longest chain, 6.6 µs of shift at 100 MHz.
+  least one for the hclk domain. In run r01 the 18,161 chain flops form 12 core
+  chains of 1,227 or 1,228 flops, 3 egress chains of 1,110 and one hclk chain
+  of 100. The longest chain takes 12.3 µs to load at 100 MHz.
 - An own odb script swaps the flops to SDFH after the floorplan, and the chains
-  are stitched by location after global placement.
+  are stitched by location after global placement. The 132 functional clock
+  gates take ``scan_en`` as their test enable at the same time.
 - SDFH has only a QN output, so every stage inverts. The stitch script writes
   each chain's order, domain and inversion parity, and the shift simulation
   reads them.
-- The OCC controllers (with the scan_clk flop that samples ``test_capture``),
-  the clock muxes and the reset synchronizers are the only flops outside the
-  chains. No chain ends on a synchronizer's first stage.
+- The OCC controllers, the scan_clk flop that samples ``test_capture``, the hclk
+  mux and the reset synchronizers are the only flops outside the chains. The
+  sample flop must stay out, because a shifted sample that goes high would
+  trigger a burst after shift. No chain ends on a synchronizer's first stage.
 - The scan ports stand in the RTL, with ``scan_out`` tied low until stitching.
 - Own scripts simulate shift through every chain on the netlist, and each OCC on
   the netlist (exactly two functional-rate pulses per ``test_capture``, none
@@ -478,15 +584,34 @@ Protocol models
 
 The ordering rules (lanes, watermark and markers, credits, queue flush at a
 domain reset) are a main job of the block, so two small Murphi models are
-checked with ``make model``, outside CI. One models the messages between the
-core and egress sides of a queue, where a message that a state does not expect
-is an error. The other follows the distributor and marker pipeline cycle by
-cycle, with the stalls and bypasses stated here. They check ownership, data,
-order and deadlock. Their results, the decisions they force and what each
-leaves out will be entered in this section. Neither has been run yet.
+checked with ``make model``, outside CI.
+
+- ``model/lb_messages.m`` follows the messages between the core and egress
+  sides of a queue, where a message that a state does not expect is an error.
+  It runs with 3 packets of up to 2 words, 2 outputs of which one has a full
+  queue, crossing and flush, a queue depth of 2 words and pointers counted
+  mod 8 (four times the depth, as 512 is for 128 words).
+- ``model/lb_pipeline.m`` follows the distributor and marker pipeline cycle by
+  cycle, with the stalls and bypasses stated here. It runs with 4 packets of up
+  to 3 words, a holding FIFO of 4 beats, 3 descriptors, the window of 4, and
+  one output with prefetch, credits, markers and flush.
+
+Both check ownership, data, order and deadlock. Six checked runs, with and
+without resets, markers and queue closes, passed with no error, between 1.0 and
+27 million states and at most 136 s each. Each decision that the models forced
+has a broken variant that must stop with its expected error, for example the
+write side adopting a pointer, a marker compared with the read pointer
+(R10), a marker replaced on the egress side (C1) and tags that wrap at the
+queue depth (C2).
+
+The messages model still has the four-phase level flush handshake, with the
+rule that the egress serves a request only after it has seen the previous one
+go low. The toggle handshake of the RTL is covered by the reset runs of the
+testbench only.
 
 RTL freeze
 ==========
 
-RTL freeze has not been declared. At freeze the outline derived from the
-first synthesis joins the locked limits, and coverage joins CI.
+RTL freeze has not been declared. At freeze the outline derived from the first
+synthesis (249.05 x 124.47 µm at ``TABLE_ENTRIES`` = 128) joins the locked
+limits, and coverage joins CI.
