@@ -37,6 +37,7 @@ check-floorplan: place
 
 # The floorplan check must fail on a turned macro with a pin on the wrong side, and on an M9 setting.
 check-floorplan-bad: place
+	mkdir -p $(BUILD)/logs
 	! CHECK_EDIT=tests/cases/check_floorplan/turned_macro.tcl $(FLOOR_CHECK) > $(BUILD)/logs/floorplan_bad_macro.log 2>&1
 	grep -q "FAIL" $(BUILD)/logs/floorplan_bad_macro.log
 	! SETTINGS=tests/cases/check_floorplan/wrong_layers.mk $(FLOOR_CHECK) > $(BUILD)/logs/floorplan_bad_layers.log 2>&1

@@ -22,30 +22,86 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "egr_clk", "period_ns": 0.8333, "target_ns": 0.8333},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "egr_clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "egr_rst_n", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "egr_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "gotland_lb_tb",
-    "files": ["tb/lb_ref_pkg.sv", "tb/gotland_lb_tb.sv"],
+    "files": [
+      "tb/lb_ref_pkg.sv",
+      "tb/gotland_lb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=parser",
+      "+test=config",
+      "+test=registers",
+      "+test=markers",
+      "+test=core_reset",
+      "+test=egr_reset",
+      "+test=ahb_reset",
+      "+test=test_mode"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/lb_ref_pkg.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
-  "goal": {"figure": "bench_spread_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_spread_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
