@@ -39,6 +39,24 @@ The capture miss and the thin egress margin share one cause, the single egress r
 reset register per queue would cut the fanout by eight. This is within the 5% of the period that
 placement may miss by, and is left for the clock-tree run.
 
+Own checks on this run
+======================
+
+==============================================  ==========================================
+``scripts/four_state.sh`` on ``1_2_yosys.v``    45 passed, 0 failed
+``scripts/occ_sim.sh`` on the placed database   18 passed, 0 failed
+``scripts/scan_shift.sh`` on the placed db      33 passed, 0 failed (16 chains)
+``scripts/slvt_share.tcl``                      8.76% SLVT, at most 32%
+``scripts/check_floorplan.tcl``                 FLOORPLAN CHECK PASS
+``flow/check_placed.tcl``                       CHECK PASS (three modes, layout)
+``signoff run --early``                         lock, placement, exceptions, constrained, sdc pass
+==============================================  ==========================================
+
+On the run before this one, the four-state simulation showed ``ahb_hreadyout``, ``ahb_hresp`` and
+``in_credit`` unknown after reset (the AHB slave could stay in its held state through reset), and
+the OCC simulation of the stitched netlist went unknown because the ``test_capture`` sample flop sat
+in chain 0. Both were fixed ahead of this run (design review rows F1 and F2).
+
 Not run
 =======
 
