@@ -60,7 +60,9 @@ slvt: place
 	DESIGN=$(PLACED_ODB) $(OPENROAD) scripts/slvt_share.tcl
 
 # CI
-ci-flow: place-check early check-floorplan check-floorplan-bad
+# The flow steps run one after another, because ORFS builds its stages in order.
+ci-flow:
+	$(MAKE) -j1 place place-check early check-floorplan check-floorplan-bad
 
 ci:
 	mkdir -p $(BUILD)/logs
