@@ -15,8 +15,9 @@ help:
 	@echo "make model | bench | synth | floorplan | place | place-check | early | check-floorplan | selftest | ci"
 
 # MODELS
-# Murphi models of the ordering rules; outside CI
+# Murphi models of the ordering rules; outside CI. rumur comes from Debian's packages.
 model:
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	$(MAKE) -C model
 
 # FUNCTION

@@ -54,7 +54,8 @@ placement on the designed floorplan with scan stitched, and the checks that CI r
 
 Open, each listed in `signoff/pending` where sign-off reports it:
 
-- clock tree, routing, GDS and the whole `signoff run` in every mode at both corners;
+- clock tree, routing, GDS and the whole `signoff run` in every mode at both corners (the first
+  clock-tree attempt, r02, stopped in hold repair on a crossing path: runs/r02_cts_attempt.rst);
 - hold, insertion and skew, IR drop, DRC and LVS;
 - coverage (joins CI at RTL freeze) and gate simulation;
 - six surviving mutants that need better tests (listed in `signoff/pending`);
@@ -73,7 +74,7 @@ OpenROAD, Verilator, Icarus Verilog and, for `make model`, the Debian package `r
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants, flow through placement, its checks, early sign-off, own-check self-tests |
+| `make ci` | the test command: bench and mutants, flow through placement, its checks, early sign-off, own-check self-tests (about 20 minutes on 15 cores) |
 | `make bench` | `signoff run` of the testbench on the RTL |
 | `make place` | synthesis, floorplan, grid, scan swap and stitch, placement (`build/orfs`) |
 | `make place-check`, `make check-floorplan`, `make early` | checks of the placed design |
