@@ -298,7 +298,6 @@ module gotland_lb_tb;
     beats_in++;
     tx_beat++;
     if (in_eop) begin
-      tx_packet.t_last = $realtime;
       tx_packet = null;
       packets_in++;
     end
@@ -1125,7 +1124,6 @@ module gotland_lb_tb;
   task automatic test_config();
     Flow pool[$];
     int index;
-    logic [31:0] data;
 
     set_receivers(64, 500, 1000);
     start_up();
@@ -1156,7 +1154,6 @@ module gotland_lb_tb;
   // TEST: REGISTERS
   task automatic test_registers();
     ahb_result_t result;
-    logic [31:0] data;
     Flow flow;
     Packet p;
     int credits_seen;

@@ -58,13 +58,11 @@ package lb_ref_pkg;
     bit error_in = 1'b0;
     flow_key_t key = '0;
     realtime t_first = 0.0;
-    realtime t_last = 0.0;
     int epoch = 0;
     logic [7:0] mask_at_ingress = '0;
     bit done = 1'b0;
     bit lossable = 1'b0;
     bit aborted = 1'b0;
-    bit truncated = 1'b0;
     int output_seen = -1;
 
     function int beats();
@@ -643,7 +641,6 @@ package lb_ref_pkg;
       end
 
       found.done = 1;
-      found.truncated = cut_short;
       found.output_seen = k;
       packets_out[k]++;
       if (cut_short) truncated_out[k]++;
