@@ -6,7 +6,7 @@ time-ordered packet stream on a 128-bit credit link, hashes each packet's flow s
 an indirection table to one of eight 64-bit analysis outputs on their own 1.2 GHz clock, with a
 global watermark marker at a programmed interval. It also carries a 512-bit result bus across the
 block in two register stages. The block is one flat level, `gotland_lb`, in ASAP7 with ten
-`fakeregfile_128x64` macros, built with OpenROAD-flow-scripts and our own Tcl hooks, and signed off
+`fakeregfile_128x64` macros, built with OpenROAD-flow-scripts and our own Tcl hooks, to be signed off
 in the modes `func`, `shift` and `capture`.
 
 ![Placed design, run r01](runs/r01_placed_small.png)
