@@ -40,3 +40,15 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 set_max_delay 833.3 -ignore_clock_latency -from [get_ports scan_en]
 # Its fall is synchronized in the OCCs, so no hold check applies from the port.
 set_false_path -hold -from [get_ports scan_en]
+
+# SCAN FLOP DATA INPUTS
+# A scan flop's D input is captured under scan_clk only in capture mode and only in the hclk
+# branch, where hclk times the same launch and capture tree below the mux. In shift mode every
+# scan flop takes SI. The hold checks are cut so that repair does not hold the OCC and mux
+# branches of scan_clk against each other. The flops exist from the floorplan on.
+# It comes last because a -from exception is carried in every scan_clk arrival, which makes the
+# mean-arrival measurement above slow.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+if {[llength $scan_flops] > 0} {
+  set_false_path -hold -from [get_clocks scan_clk] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+}

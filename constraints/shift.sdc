@@ -12,6 +12,14 @@ set_case_analysis 0 [get_ports {core_clk egr_clk hclk}]
 
 source constraints/environment.sdc
 
+# FUNCTIONAL INPUTS
+# scan_en holds every scan flop on its SI input, so the D inputs are not captured in this mode.
+# Their hold checks would hold the OCC and mux branches of scan_clk against each other.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+if {[llength $scan_flops] > 0} {
+  set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+}
+
 # PORTS
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]

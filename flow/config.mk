@@ -82,7 +82,9 @@ export ENABLE_DPO = 0
 
 export SCAN_CHAINS = 16
 
-export HOLD_SLACK_MARGIN  = 20
+# Most scan links hold with 10 to 20 ps to spare after the tree. A 20 ps margin sent repair
+# after all 18,000 of them and stopped it at the buffer limit.
+export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 0
 
 # CLOCK TREE
@@ -91,3 +93,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT)/flow/post_cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export PRE_CTS_TCL            = $(PROJECT)/flow/pre_cts.tcl

@@ -14,12 +14,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/gotland_lb/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/gotland_lb/base
 PLACED_ODB   = $(FLOW_RESULTS)/3_place.odb
+FINAL_ODB    = $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF   = $(FLOW_RESULTS)/6_final.spef
 OPENROAD     = openroad -exit -no_init -no_splash -threads 4
 
 # Floorplan and scan targets of the placed design and the flow's settings
 FLOOR_CHECK = RESULTS=$(FLOW_RESULTS) $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place place-check
+.PHONY: synth floorplan place place-check cts route final
 
 synth:
 	$(ORFS) synth
@@ -34,3 +36,13 @@ place:
 place-check: place
 	FLOW_HOME=$(FLOW_HOME) PLACED=$(PLACED_ODB) CHECK_DIR=$(FLOW_REPORTS)/place_check \
 	  $(OPENROAD) flow/check_placed.tcl
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+# Fill, the final report with extraction, the netlist and the merged GDS
+final:
+	$(ORFS) finish

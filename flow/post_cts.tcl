@@ -1,11 +1,69 @@
+# MACRO CLOCK PINS ON THE REGISTER TREE
+# Each register file clock pin joins the leaf net of the nearest flop that the same root net
+# clocks through buffers alone, so that the macro sees the registers' insertion delay.
+proc clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set root [clock_root $net]
+  dict lappend leaves $root [list [$inst getLocation] $net]
+}
+
+foreach entry $::macro_clock_pins {
+  lassign $entry iterm root
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {![dict exists $leaves $root]} {
+    error "no register leaf on $root for [[$iterm getInst] getName]"
+  }
+  set best ""
+  set best_distance 0
+  foreach leaf [dict get $leaves $root] {
+    lassign $leaf location net
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName] ([expr {$best_distance / 1000.0}] um)"
+}
+
 # PORT BUDGETS FROM THE TREE
 # The port budgets count from the mean clock arrival at the registers, which exists only once
 # the tree is built, so the SDC is read again before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# The platform bars the HB delay cells along with every other *xp* cell. Hold repair on the
+# scan chains and the input ports needs tens of ps at the fast corner, where one HB cell gives
+# as much as four BUFx2.
+unset_dont_use [get_lib_cells HB*]
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
