@@ -28,6 +28,11 @@ messages_core_twice_MODEL    := lb_messages
 messages_core_twice_SET      := PACKETS=2 MARKERS=0 CORE_RESETS=2
 messages_core_twice_DEADLOCK := stuck
 
+messages_short_egress_MODEL    := lb_messages
+messages_short_egress_SET      := PACKETS=2 MARKERS=1 SHORT_EGRESS_RESETS=true
+messages_short_egress_DEADLOCK := stuck
+messages_short_egress_LIVENESS := no
+
 pipeline_holding_MODEL       := lb_pipeline
 pipeline_holding_SET         := MARKERS=0 CLOSES=0
 pipeline_holding_LIVENESS    := no
@@ -39,7 +44,7 @@ pipeline_markers_LIVENESS    := no
 pipeline_closes_MODEL        := lb_pipeline
 pipeline_closes_SET          := PACKETS=3 MARKERS=0
 
-CHECKED := messages_traffic messages_resets messages_core_twice \
+CHECKED := messages_traffic messages_resets messages_core_twice messages_short_egress \
            pipeline_holding pipeline_markers pipeline_closes
 
 # BROKEN VARIANTS
@@ -56,20 +61,45 @@ broken_read_before_flush_SET      := PACKETS=2 MARKERS=1 CORE_RESETS=0 READ_BEFO
 broken_read_before_flush_DEADLOCK := stuck
 broken_read_before_flush_EXPECT   := stale word delivered after its packet was closed
 
-broken_stale_stop_req_MODEL       := lb_messages
-broken_stale_stop_req_SET         := PACKETS=2 MARKERS=0 CORE_RESETS=2 STALE_STOP_REQ=true
-broken_stale_stop_req_DEADLOCK    := stuck
-broken_stale_stop_req_EXPECT      := stale word read from the queue
+broken_short_quiet_MODEL    := lb_messages
+broken_short_quiet_SET      := PACKETS=2 MARKERS=0 CORE_RESETS=2 SHORT_QUIET=true
+broken_short_quiet_DEADLOCK := stuck
+broken_short_quiet_EXPECT   := flush took a write pointer in transition
 
-broken_handshake_while_stopped_MODEL    := lb_messages
-broken_handshake_while_stopped_SET      := PACKETS=2 MARKERS=2 HANDSHAKE_WHILE_STOPPED=true
-broken_handshake_while_stopped_DEADLOCK := stuck
-broken_handshake_while_stopped_EXPECT   := marker request with an empty crossing register
+broken_request_before_stop_MODEL    := lb_messages
+broken_request_before_stop_SET      := PACKETS=2 MARKERS=0 REQUEST_BEFORE_STOP=true
+broken_request_before_stop_DEADLOCK := stuck
+broken_request_before_stop_EXPECT   := flush while the queue is open
+
+broken_ack_before_settle_MODEL    := lb_messages
+broken_ack_before_settle_SET      := PACKETS=2 MARKERS=0 ACK_BEFORE_SETTLE=true
+broken_ack_before_settle_DEADLOCK := stuck
+broken_ack_before_settle_EXPECT   := queue reopened before its read pointer copy settled
+
+broken_flush_ack_cleared_MODEL    := lb_messages
+broken_flush_ack_cleared_SET      := PACKETS=2 MARKERS=0 FLUSH_ACK_CLEARED_BY_EGRESS_RESET=true
+broken_flush_ack_cleared_DEADLOCK := stuck
+broken_flush_ack_cleared_EXPECT   := flush acknowledged without a request
+
+broken_flush_requested_kept_MODEL    := lb_messages
+broken_flush_requested_kept_SET      := PACKETS=2 MARKERS=0 CORE_RESETS=2 FLUSH_REQUESTED_KEPT=true
+broken_flush_requested_kept_DEADLOCK := stuck
+broken_flush_requested_kept_EXPECT   := flush acknowledged without a request
+
+broken_egress_down_ignored_MODEL    := lb_messages
+broken_egress_down_ignored_SET      := PACKETS=2 MARKERS=0 SHORT_EGRESS_RESETS=true EGRESS_DOWN_IGNORED=true
+broken_egress_down_ignored_DEADLOCK := stuck
+broken_egress_down_ignored_EXPECT   := deadlock
 
 broken_crossing_cleared_MODEL    := lb_messages
 broken_crossing_cleared_SET      := PACKETS=2 MARKERS=1 CROSSING_CLEARED_BY_CORE_RESET=true
 broken_crossing_cleared_DEADLOCK := stuck
 broken_crossing_cleared_EXPECT   := marker request with an empty crossing register
+
+broken_marker_ack_not_realigned_MODEL    := lb_messages
+broken_marker_ack_not_realigned_SET      := PACKETS=2 MARKERS=2 MARKER_ACK_NOT_REALIGNED=true
+broken_marker_ack_not_realigned_DEADLOCK := stuck
+broken_marker_ack_not_realigned_EXPECT   := marker request with an empty crossing register
 
 broken_egress_replaces_marker_MODEL    := lb_messages
 broken_egress_replaces_marker_SET      := OUTPUTS=1 CORE_RESETS=0 EGRESS_RESETS=0 EGRESS_REPLACES_MARKER=true
@@ -131,8 +161,11 @@ broken_idle_lane_never_selects_SET    := PACKETS=3 MARKERS=0 IDLE_LANE_NEVER_SEL
 broken_idle_lane_never_selects_COVERS := no
 broken_idle_lane_never_selects_EXPECT := liveness property "pipeline and queues drain" violated
 
-BROKEN := broken_write_side_adopts broken_read_before_flush broken_stale_stop_req \
-          broken_handshake_while_stopped broken_crossing_cleared broken_egress_replaces_marker \
+BROKEN := broken_write_side_adopts broken_read_before_flush broken_short_quiet \
+          broken_request_before_stop broken_ack_before_settle broken_flush_ack_cleared \
+          broken_flush_requested_kept broken_egress_down_ignored \
+          broken_crossing_cleared broken_marker_ack_not_realigned \
+          broken_egress_replaces_marker \
           broken_reached_by_equality broken_reached_by_equality_live \
           broken_marker_read_pointer broken_messages_tag_wrap \
           broken_watermark_skips_lanes broken_marker_overwrites_prefetch \

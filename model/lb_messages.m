@@ -14,14 +14,20 @@ const
   MARKERS: 3;
   CORE_RESETS: 1;
   EGRESS_RESETS: 1;
+  SHORT_EGRESS_RESETS: false;  -- egr_rst_n may end before the core has seen it
 
   -- broken variants, all false in the checked model
   WRITE_SIDE_ADOPTS: false;
   READ_BEFORE_FLUSH: false;
   EGRESS_REPLACES_MARKER: false;
   MARKER_USES_READ_POINTER: false;
-  STALE_STOP_REQ: false;
-  HANDSHAKE_WHILE_STOPPED: false;
+  SHORT_QUIET: false;
+  REQUEST_BEFORE_STOP: false;
+  MARKER_ACK_NOT_REALIGNED: false;
+  EGRESS_DOWN_IGNORED: false;
+  ACK_BEFORE_SETTLE: false;
+  FLUSH_ACK_CLEARED_BY_EGRESS_RESET: false;
+  FLUSH_REQUESTED_KEPT: false;
   WATERMARK_SKIPS_LANES: false;
   MARKER_OVERWRITES_PREFETCH: false;
   REACHED_BY_EQUALITY_ONLY: false;
@@ -43,7 +49,6 @@ type
   epoch_t: 0..CORE_RESETS; -- core resets still to come when a marker was made
 
   fate_t: enum { WAITING, QUEUED, IN_LANE, WRITTEN, DROPPED, LOST };
-  queue_mode_t: enum { RUN, STOPPED, REQUEST };
 
   word_entry_t: record
     packet: packet_t;
@@ -77,9 +82,11 @@ type
     write_pointer_jumped: boolean;  -- moved by more than one code, not yet settled
     read_pointer_seen: pointer_t;
     read_pointer_jumped: boolean;
-    mode: queue_mode_t;
-    stop_req: boolean;
-    stop_ack_seen: boolean;
+    running: boolean;               -- wr_open
+    flush_requested: boolean;       -- request sent since writing stopped
+    flush_req: boolean;
+    flush_ack_seen: boolean;
+    egress_down_seen: boolean;
     pending: marker_t;
     crossing: marker_t;
     marker_req: boolean;
@@ -90,10 +97,11 @@ type
     read_pointer: pointer_t;
     prefetch: word_entry_t;
     credits: credit_t;
-    stop_req_seen: boolean;
-    stop_ack: boolean;
-    stop_armed: boolean;            -- stop_req seen low since the egress reset
-    flush_wait: boolean;
+    flush_req_seen: boolean;
+    flush_ack: boolean;
+    egress_down: boolean;           -- in reset or waiting for its flush
+    output_cut: boolean;            -- terminating word sent, flush still to come
+    settling: boolean;              -- read pointer moved, acknowledge not yet sent
     marker_req_seen: boolean;
     marker_req_last: boolean;
     marker_ack: boolean;
@@ -126,6 +134,7 @@ var
   egress_reset: boolean;
   egress_reset_seen: boolean;     -- in the core domain
   core_reset_seen: boolean;       -- in the egress domain
+  core_clear_unseen: boolean;     -- core side cleared in a reset the egress has not yet seen
   markers_left: 0..MARKERS;
   core_resets_left: 0..CORE_RESETS;
   egress_resets_left: 0..EGRESS_RESETS;
@@ -180,7 +189,7 @@ end;
 
 function open_for_writes(k: output_t): boolean;
 begin
-  return k >= QUEUES | queue[k].mode = RUN;
+  return k >= QUEUES | queue[k].running;
 end;
 
 function room(k: output_t): boolean;
@@ -199,7 +208,42 @@ end;
 -- the egress side will flush before it reads again
 function doomed(k: queue_index_t): boolean;
 begin
-  return egress_reset | queue[k].flush_wait;
+  return egress_reset | queue[k].egress_down;
+end;
+
+-- FLUSH HANDSHAKE
+function flush_pending(k: queue_index_t): boolean;
+begin
+  return queue[k].flush_req != queue[k].flush_ack_seen;
+end;
+
+function core_sees_egress_down(k: queue_index_t): boolean;
+begin
+  if EGRESS_DOWN_IGNORED then
+    return egress_reset_seen;
+  end;
+  return queue[k].egress_down_seen;
+end;
+
+-- Seven egress cycles after both resets are released, as the egress sees
+-- them, the core has seen the egress release too, so it clears nothing more.
+-- A pointer that it cleared has settled by then, and the egress has seen the
+-- core reset in which it was cleared.
+function egress_quiet(): boolean;
+begin
+  return !egress_reset & !core_reset_seen
+       & ((!egress_reset_seen & !core_clear_unseen) | SHORT_QUIET);
+end;
+
+function flushing(k: queue_index_t): boolean;
+begin
+  return egress_quiet() & !queue[k].settling
+       & queue[k].flush_req_seen != queue[k].flush_ack;
+end;
+
+function output_hold(k: queue_index_t): boolean;
+begin
+  return flushing(k) | queue[k].output_cut;
 end;
 
 function handshake_idle(k: queue_index_t): boolean;
@@ -215,7 +259,7 @@ end;
 function transit(k: queue_index_t): boolean;
 begin
   return isundefined(queue[k].held.w)
-       & ((!isundefined(queue[k].pending.w) & queue[k].mode = RUN)
+       & ((!isundefined(queue[k].pending.w) & queue[k].running)
           | queue[k].marker_req != queue[k].marker_req_last);
 end;
 
@@ -232,7 +276,11 @@ begin
        & forall p: packet_t do fate[p] != QUEUED end
        & forall k: output_t do isundefined(receiver[k].open_packet) end
        & forall k: queue_index_t do
-           queue[k].mode = RUN & !queue[k].flush_wait
+           queue[k].running & !queue[k].egress_down
+           & !queue[k].settling & !queue[k].output_cut
+           & queue[k].flush_req_seen = queue[k].flush_req
+           & queue[k].flush_ack_seen = queue[k].flush_ack
+           & queue[k].egress_down_seen = queue[k].egress_down
            & queue[k].read_pointer = queue[k].write_pointer
            & isundefined(queue[k].prefetch.packet)
            & isundefined(queue[k].pending.w)
@@ -285,8 +333,7 @@ end;
 -- CORE QUEUE CONTROL
 procedure enter_stopped(k: queue_index_t);
 begin
-  queue[k].mode := STOPPED;
-  queue[k].stop_req := false;
+  queue[k].running := false;
 
   -- a lane stalled on a full queue must see wr_open low too
   for l: lane_t do
@@ -301,23 +348,32 @@ begin
   if core_reset then
     return;
   end;
-  -- stop_req stays low for at least four cycles of either clock, so the egress sees every low
-  if queue[k].mode = STOPPED & !egress_reset_seen & !queue[k].stop_ack_seen
-     & !queue[k].stop_req_seen then
-    queue[k].stop_req := true;
-    queue[k].mode := REQUEST;
-  elsif queue[k].mode = REQUEST & queue[k].stop_ack_seen
-        & (core_sees_idle(k) | HANDSHAKE_WHILE_STOPPED) then
-    if queue[k].read_pointer_jumped & !doomed(k) then
-      error "queue reopened before its read pointer copy settled";
+  if queue[k].running & core_sees_egress_down(k) then
+    if !REQUEST_BEFORE_STOP then
+      enter_stopped(k);
+    elsif !flush_pending(k) then
+      queue[k].flush_req := !queue[k].flush_req;
     end;
-    queue[k].stop_req := false;
-    queue[k].mode := RUN;
+  end;
+
+  -- reopen on the answer to a request sent since writing stopped, else ask again
+  if !queue[k].running & !flush_pending(k) then
+    if queue[k].flush_requested & !core_sees_egress_down(k) then
+      if queue[k].read_pointer_jumped & !doomed(k) then
+        error "queue reopened before its read pointer copy settled";
+      end;
+      queue[k].running := true;
+      queue[k].flush_requested := false;
+    else
+      queue[k].flush_req := !queue[k].flush_req;
+      queue[k].flush_requested := true;
+    end;
   end;
 end;
 
 procedure clear_core_side(k: queue_index_t);
 begin
+  core_clear_unseen := true;
   if queue[k].write_pointer != 0 then
     queue[k].write_pointer := 0;
     queue[k].write_pointer_jumped := true;
@@ -327,6 +383,7 @@ begin
     queue[k].req_cleared := true;
   end;
   undefine queue[k].crossing;
+  queue[k].flush_req := false;
 end;
 
 procedure clear_egress_side(k: queue_index_t);
@@ -336,6 +393,7 @@ begin
     queue[k].read_pointer_jumped := true;
   end;
   queue[k].marker_ack := false;
+  queue[k].flush_ack := false;
 end;
 
 -- RECEIVER
@@ -395,7 +453,7 @@ begin
     if !doomed(k) then
       queue[k].marker_req_seen := queue[k].marker_req_last;
     end;
-    if queue[k].mode = RUN then
+    if queue[k].running then
       queue[k].marker_ack_seen := queue[k].marker_ack;
     end;
   end;
@@ -411,6 +469,7 @@ begin
   egress_reset := false;
   egress_reset_seen := false;
   core_reset_seen := false;
+  core_clear_unseen := false;
   markers_left := MARKERS;
   core_resets_left := CORE_RESETS;
   egress_resets_left := EGRESS_RESETS;
@@ -435,18 +494,21 @@ begin
     queue[k].write_pointer_jumped := false;
     queue[k].read_pointer_seen := POINTER_START;
     queue[k].read_pointer_jumped := false;
-    queue[k].mode := RUN;
-    queue[k].stop_req := false;
-    queue[k].stop_ack_seen := false;
+    queue[k].running := true;
+    queue[k].flush_requested := false;
+    queue[k].flush_req := false;
+    queue[k].flush_ack_seen := false;
+    queue[k].egress_down_seen := false;
     queue[k].marker_req := false;
     queue[k].marker_ack_seen := false;
     queue[k].req_cleared := false;
     queue[k].read_pointer := POINTER_START;
     queue[k].credits := 0;
-    queue[k].stop_req_seen := false;
-    queue[k].stop_ack := false;
-    queue[k].stop_armed := true;
-    queue[k].flush_wait := false;
+    queue[k].flush_req_seen := false;
+    queue[k].flush_ack := false;
+    queue[k].egress_down := false;
+    queue[k].output_cut := false;
+    queue[k].settling := false;
     queue[k].marker_req_seen := false;
     queue[k].marker_req_last := false;
     queue[k].marker_ack := false;
@@ -573,6 +635,9 @@ rule "core reset asserted"
 begin
   core_reset := true;
   core_resets_left := core_resets_left - 1;
+  if egress_reset & !SHORT_EGRESS_RESETS then
+    egress_reset_seen := true;
+  end;
   for l: lane_t do
     undefine lane[l];
   end;
@@ -594,6 +659,11 @@ begin
       undefine queue[k].crossing;
     end;
     enter_stopped(k);
+    if !FLUSH_REQUESTED_KEPT then
+      queue[k].flush_requested := false;
+    end;
+    queue[k].flush_ack_seen := queue[k].flush_ack;
+    queue[k].egress_down_seen := queue[k].egress_down;
     if egress_reset_seen then
       clear_core_side(k);
     end;
@@ -601,8 +671,16 @@ begin
   normalize();
 end;
 
+-- A reset lasts far longer than a synchronizer. A domain entering reset
+-- sees at once a reset of the other domain that is under way, and takes the
+-- flush signals as they stand, because in reset it acts on none of them.
+-- When it leaves reset, the other domain has seen the reset and what the
+-- reset did to its flush toggle (and egress_down), unless the other domain
+-- is in reset itself. With SHORT_EGRESS_RESETS only the core reset is long.
 rule "core reset released"
   core_reset & core_reset_seen
+  & (egress_reset | SHORT_EGRESS_RESETS
+     | forall k: queue_index_t do queue[k].flush_req_seen = queue[k].flush_req end)
 ==>
 begin
   core_reset := false;
@@ -622,15 +700,25 @@ rule "egress reset asserted"
 begin
   egress_reset := true;
   egress_resets_left := egress_resets_left - 1;
+  if core_reset & !SHORT_EGRESS_RESETS then
+    core_reset_seen := true;
+    core_clear_unseen := false;
+  end;
   for k: queue_index_t do
     discard(queue[k].prefetch);
     cut_open_packet(k);
     queue[k].credits := 0;
-    queue[k].stop_ack := false;
-    queue[k].stop_armed := false;
-    queue[k].flush_wait := true;
+    if !SHORT_EGRESS_RESETS then
+      queue[k].flush_req_seen := queue[k].flush_req;
+    end;
+    queue[k].egress_down := true;
+    queue[k].output_cut := false;
+    queue[k].settling := false;
     undefine queue[k].held;
     queue[k].words_behind_marker := 0;
+    if FLUSH_ACK_CLEARED_BY_EGRESS_RESET then
+      queue[k].flush_ack := false;
+    end;
     if core_reset_seen then
       clear_egress_side(k);
     end;
@@ -639,16 +727,18 @@ begin
 end;
 
 rule "egress reset released"
-  egress_reset & egress_reset_seen
+  egress_reset
+  & (SHORT_EGRESS_RESETS
+     | egress_reset_seen
+       & forall k: queue_index_t do
+           queue[k].egress_down_seen & (core_reset | queue[k].flush_ack_seen = queue[k].flush_ack)
+         end)
 ==>
 begin
   egress_reset := false;
   for k: queue_index_t do
     queue[k].marker_req_last := queue[k].marker_req_seen;
     queue[k].marker_ack := queue[k].marker_req_last;
-
-    -- a stop_req still seen high belongs to the core's previous request
-    queue[k].stop_armed := !queue[k].stop_req_seen | STALE_STOP_REQ;
   end;
   normalize();
 end;
@@ -659,14 +749,10 @@ rule "core sees the egress reset indicator"
 begin
   egress_reset_seen := egress_reset;
   for k: queue_index_t do
-    if egress_reset_seen then
-      enter_stopped(k);
-      if core_reset then
-        clear_core_side(k);
-      end;
-    else
-      step_queue_mode(k);
+    if egress_reset_seen & core_reset then
+      clear_core_side(k);
     end;
+    step_queue_mode(k);
   end;
   normalize();
 end;
@@ -676,6 +762,7 @@ rule "egress sees the core reset indicator"
 ==>
 begin
   core_reset_seen := core_reset;
+  core_clear_unseen := false;
   if core_reset_seen & egress_reset then
     for k: queue_index_t do
       clear_egress_side(k);
@@ -692,61 +779,72 @@ ruleset k: queue_index_t do
   begin
     queue[k].read_pointer_seen := queue[k].read_pointer;
     queue[k].read_pointer_jumped := false;
-    if !core_reset & queue[k].mode = RUN & !doomed(k)
+    if !core_reset & queue[k].running & !doomed(k)
        & distance(queue[k].read_pointer_seen, queue[k].write_pointer) > DEPTH then
       error "read pointer passed the write pointer";
     end;
     normalize();
   end;
 
-  rule "egress sees stop_req"
-    queue[k].stop_req_seen != queue[k].stop_req
+  rule "core sees egress_down"
+    queue[k].egress_down_seen != queue[k].egress_down
   ==>
   begin
-    queue[k].stop_req_seen := queue[k].stop_req;
+    queue[k].egress_down_seen := queue[k].egress_down;
+    step_queue_mode(k);
+    normalize();
+  end;
 
-    -- the pointer and toggle were last moved before stop_req rose, on faster paths
-    if queue[k].stop_req_seen then
-      queue[k].write_pointer_jumped := false;
-      queue[k].marker_req_seen := queue[k].marker_req;
-    end;
+  rule "egress sees flush_req"
+    queue[k].flush_req_seen != queue[k].flush_req
+  ==>
+  begin
+    queue[k].flush_req_seen := queue[k].flush_req;
+    normalize();
+  end;
 
-    if !egress_reset & !queue[k].stop_req_seen then
-      queue[k].stop_ack := false;
-      queue[k].stop_armed := true;
+  rule "core sees flush_ack"
+    queue[k].flush_ack_seen != queue[k].flush_ack
+  ==>
+  begin
+    queue[k].flush_ack_seen := queue[k].flush_ack;
+    if !core_reset & queue[k].running then
+      error "flush acknowledged without a request";
     end;
     step_queue_mode(k);
     normalize();
   end;
 
-  rule "core sees stop_ack"
-    queue[k].stop_ack_seen != queue[k].stop_ack
+-- EGRESS FLUSH
+  rule "egress ends the packet in progress"
+    flushing(k) & !isundefined(receiver[k].open_packet) & queue[k].credits > 0
   ==>
   begin
-    queue[k].stop_ack_seen := queue[k].stop_ack;
-    if queue[k].stop_ack_seen then
-      queue[k].read_pointer_seen := queue[k].read_pointer;
-      queue[k].read_pointer_jumped := false;
-      if !core_reset & queue[k].mode = RUN then
-        error "flush acknowledged without a request";
-      end;
-    end;
-    step_queue_mode(k);
+    queue[k].credits := queue[k].credits - 1;
+    cut_open_packet(k);
+    queue[k].output_cut := true;
     normalize();
   end;
 
   rule "egress flushes the queue"
-    !egress_reset & queue[k].stop_armed & queue[k].stop_req_seen & !queue[k].stop_ack
-    & (isundefined(receiver[k].open_packet) | queue[k].credits > 0)
+    flushing(k) & isundefined(receiver[k].open_packet)
   ==>
   begin
-    if !core_reset & queue[k].mode = RUN then
+    if !core_reset & queue[k].running then
       error "flush while the queue is open";
     end;
-    if !isundefined(receiver[k].open_packet) then
-      queue[k].credits := queue[k].credits - 1;
-      cut_open_packet(k);
+
+    -- a pointer cleared by a core reset has settled once the core has seen
+    -- the egress leave reset
+    if queue[k].write_pointer_jumped then
+      if egress_reset_seen then
+        error "flush took a write pointer in transition";
+      end;
+      queue[k].write_pointer_jumped := false;
     end;
+
+    -- the core stopped loading markers before it sent the request
+    queue[k].marker_req_seen := queue[k].marker_req;
 
     discard(queue[k].prefetch);
     for s: slot_t do
@@ -759,17 +857,37 @@ ruleset k: queue_index_t do
 
     undefine queue[k].held;
     queue[k].words_behind_marker := 0;
-    queue[k].marker_req_last := queue[k].marker_req_seen;
+    if !MARKER_ACK_NOT_REALIGNED then
+      queue[k].marker_req_last := queue[k].marker_req_seen;
+    end;
     queue[k].marker_ack := queue[k].marker_req_last;
-    queue[k].stop_ack := true;
-    queue[k].flush_wait := false;
-    step_queue_mode(k);
+    queue[k].egress_down := false;
+    queue[k].output_cut := false;
+    if ACK_BEFORE_SETTLE then
+      queue[k].flush_ack := queue[k].flush_req_seen;
+    else
+      queue[k].settling := true;
+    end;
+    normalize();
+  end;
+
+  -- The acknowledge trails the read pointer jump by four egress cycles, so
+  -- the core holds the new pointer and the realigned marker ack once it sees it.
+  rule "egress acknowledges the flush"
+    !egress_reset & queue[k].settling
+  ==>
+  begin
+    queue[k].flush_ack := queue[k].flush_req_seen;
+    queue[k].settling := false;
+    queue[k].read_pointer_seen := queue[k].read_pointer;
+    queue[k].read_pointer_jumped := false;
+    queue[k].marker_ack_seen := queue[k].marker_ack;
     normalize();
   end;
 
 -- EGRESS DATA
   rule "egress reads a word"
-    !egress_reset & (!queue[k].flush_wait | READ_BEFORE_FLUSH)
+    !egress_reset & (!queue[k].egress_down | READ_BEFORE_FLUSH) & !output_hold(k)
     & isundefined(queue[k].prefetch.packet)
     & queue[k].read_pointer != queue[k].write_pointer
   ==>
@@ -795,7 +913,7 @@ ruleset k: queue_index_t do
   end;
 
   rule "egress sends a word"
-    !egress_reset & !isundefined(queue[k].prefetch.packet)
+    !egress_reset & !output_hold(k) & !isundefined(queue[k].prefetch.packet)
     & queue[k].credits > 0 & !marker_ready(k)
     & (queue[k].transit_words < CROSSING_SLACK | !transit(k))
   ==>
@@ -829,7 +947,7 @@ ruleset k: queue_index_t do
 
 -- MARKER CROSSING
   rule "core loads the crossing register"
-    !core_reset & (queue[k].mode = RUN | HANDSHAKE_WHILE_STOPPED)
+    !core_reset & queue[k].running
     & core_sees_idle(k) & !isundefined(queue[k].pending.w)
   ==>
   begin
@@ -840,19 +958,23 @@ ruleset k: queue_index_t do
   end;
 
   rule "core sees the marker acknowledge"
-    queue[k].mode != RUN & queue[k].marker_ack_seen != queue[k].marker_ack
+    !queue[k].running & queue[k].marker_ack_seen != queue[k].marker_ack
   ==>
   begin
     queue[k].marker_ack_seen := queue[k].marker_ack;
-    step_queue_mode(k);
     normalize();
   end;
 
+  -- while it waits for its flush the egress acknowledges without capturing
   rule "egress sees the marker request"
     doomed(k) & queue[k].marker_req_seen != queue[k].marker_req
   ==>
   begin
     queue[k].marker_req_seen := queue[k].marker_req;
+    if !(egress_reset & core_reset_seen) then
+      queue[k].marker_req_last := queue[k].marker_req_seen;
+      queue[k].marker_ack := queue[k].marker_req_seen;
+    end;
     normalize();
   end;
 
@@ -881,7 +1003,7 @@ ruleset k: queue_index_t do
   end;
 
   rule "egress sends the marker"
-    !doomed(k) & marker_ready(k)
+    !doomed(k) & !output_hold(k) & marker_ready(k)
   ==>
   begin
     -- W restarts from 0 after a core reset
@@ -903,7 +1025,6 @@ ruleset k: queue_index_t do
       end;
       queue[k].marker_ack := queue[k].marker_req_last;
     end;
-    step_queue_mode(k);
     normalize();
   end;
 end;
@@ -940,3 +1061,12 @@ cover "packet cut by a flush"
 
 cover "pointers wrapped"
   queue[0].read_pointer < POINTER_START & queue[0].read_pointer > 0;
+
+cover "flush word sent"
+  CORE_RESETS = 0 | queue[0].output_cut;
+
+cover "flush postponed by a core reset after its flush word"
+  CORE_RESETS < 2 | (queue[0].output_cut & core_reset);
+
+cover "write pointer cleared with both domains in reset"
+  CORE_RESETS = 0 | EGRESS_RESETS = 0 | queue[0].write_pointer_jumped;
