@@ -8,8 +8,8 @@ BUILD   := build
 
 export TMPDIR := /tmp
 
-.PHONY: help model bench ci-bench early check-floorplan check-floorplan-bad selftest \
-	four-state occ-sim scan-shift slvt ci ci-flow
+.PHONY: help model bench ci-bench coverage coverage-bad early check-floorplan check-floorplan-bad \
+	selftest four-state occ-sim scan-shift slvt ci ci-flow
 
 help:
 	@echo "make model | bench | synth | floorplan | place | place-check | early | check-floorplan | selftest | ci"
@@ -26,6 +26,20 @@ bench:
 
 ci-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci-bench
+
+# Line and branch coverage of the RTL over every bench run, at least 90% of each
+coverage:
+	scripts/coverage.sh --out $(BUILD)/coverage
+
+# The coverage check must fail on a low and on a malformed lcov file.
+coverage-bad:
+	mkdir -p $(BUILD)/logs
+	! scripts/coverage.sh --info tests/cases/coverage/low.info --exclusions tests/cases/coverage/no_exclusions.txt \
+	  --out $(BUILD)/coverage_low > $(BUILD)/logs/coverage_low.log 2>&1
+	grep -q "FAIL line coverage" $(BUILD)/logs/coverage_low.log
+	! scripts/coverage.sh --info tests/cases/coverage/broken.info --exclusions tests/cases/coverage/no_exclusions.txt \
+	  --out $(BUILD)/coverage_broken > $(BUILD)/logs/coverage_broken.log 2>&1
+	grep -q "line not understood" $(BUILD)/logs/coverage_broken.log
 
 include flow/flow.mk
 
@@ -68,4 +82,4 @@ ci-flow:
 ci:
 	mkdir -p $(BUILD)/logs
 	$(MAKE) -j2 --output-sync=target ci-bench ci-flow
-	$(MAKE) selftest
+	$(MAKE) coverage coverage-bad selftest

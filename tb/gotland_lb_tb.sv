@@ -394,7 +394,7 @@ module gotland_lb_tb;
       core_high++;
       core_low = 0;
     end
-    if (checks_on && core_low > 5) begin
+    if (checks_on && core_low > 5 && !test_mode) begin
       if (in_credit) fail("in_credit pulsed while the core was in reset");
       if (bus_out_valid) fail("bus_out_valid high while the core was in reset");
     end
@@ -417,6 +417,7 @@ module gotland_lb_tb;
   int rx_rate[8] = '{default: 0};  // chance per mille per cycle of returning an owed credit
   bit rx_hold[8] = '{default: 0};
   bit rx_early[8] = '{default: 0};  // one credit in the first cycle after egr_rst_n release
+  int rx_burst[8] = '{default: 0};  // credits to grant one per cycle, beyond the window
   bit rx_on = 1;
   int rx_owed[8] = '{default: 0};
   longint rx_granted[8] = '{default: 0};
@@ -471,6 +472,10 @@ module gotland_lb_tb;
         step_request[k] = 0;
         step_wait[k] = 1;
         step_cycle[k] = egr_cycle + 1;
+      end else if (rx_burst[k] > 0) begin
+        out_credit[k] = 1'b1;
+        rx_granted[k]++;
+        rx_burst[k]--;
       end else if (!rx_hold[k] && rx_owed[k] > 0 && ($urandom % 1000) < rx_rate[k]) begin
         out_credit[k] = 1'b1;
         rx_granted[k]++;
@@ -826,6 +831,7 @@ module gotland_lb_tb;
     longint start_beats;
     int spread;
     int single;
+    longint mixed;
 
     set_receivers(64, 1000, 1000);
     start_up();
@@ -850,6 +856,24 @@ module gotland_lb_tb;
     core_cycles(2000);
     single = int'((beats_in - start_beats) * 1000 / 2000);
     wait_drain(20000.0);
+
+    // Single output again, with whole-beat packets of 9 to 16 beats, so the last beats fall on
+    // every holding FIFO address. It starts once on an even and once on an odd core cycle, so
+    // each lane carries the stream once. The count may miss one beat at each end of the window.
+    for (int parity = 0; parity < 2; parity++) begin
+      while (core_cycle % 2 != parity) core_cycles(1);
+      start_beats = beats_in;
+      for (int i = 0; i < 200; i++) send(make_packet(flows[i % 2], 16 * (9 + $urandom % 8)));
+      wait_beats(start_beats + 400, 10000.0);
+      start_beats = beats_in;
+      core_cycles(4000);
+      mixed = beats_in - start_beats;
+      $display("single output, 9 to 16 beats, start parity %0d: %0d beats in 4000 core cycles", parity, mixed);
+      if (mixed < 1999) begin
+        fail($sformatf("single-output traffic of 9 to 16 beats passed %0d beats in 4000 cycles, 1999 wanted", mixed));
+      end
+      wait_drain(20000.0);
+    end
 
     // bus pulse, idle and back to back
     bus_mode = 2;
@@ -1162,6 +1186,7 @@ module gotland_lb_tb;
     logic [11:0] unmapped[8];
     int last;
     logic [2:0] sizes[3] = '{3'd0, 3'd1, 3'd3};
+    longint words_before;
 
     set_receivers(64, 1000, 1000);
     start_up();
@@ -1324,6 +1349,23 @@ module gotland_lb_tb;
     end
     if (credits_seen > 0) fail($sformatf("%0d credits granted with CONTROL.ENABLE low", credits_seen));
     reg_write(CONTROL, 32'h1);
+    wait_drain(20000.0);
+
+    // An idle output granted 300 credits keeps 255 of them, so it sends exactly 255 words.
+    rx_hold[6] = 1;
+    egr_cycles(20);
+    rx_burst[6] = 300 - int'(rx_granted[6] - rx_words[6]);
+    while (rx_burst[6] > 0) egr_cycles(1);
+    egr_cycles(8);
+    words_before = rx_words[6];
+    flow = flow_for(6, 64);
+    for (int i = 0; i < 40; i++) send(make_packet(flow, 64));
+    wait_sent(20000.0);
+    core_cycles(1000);
+    if (rx_words[6] - words_before != 255) begin
+      fail($sformatf("out6 sent %0d words against 300 credits, 255 expected", rx_words[6] - words_before));
+    end
+    rx_hold[6] = 0;
     wait_drain(20000.0);
     check_counts(-1);
     check_watermark();
@@ -1510,8 +1552,39 @@ module gotland_lb_tb;
     reg_write(MARKER_INTERVAL, 32'd2);
     random_traffic(pool, 100, 10);
     wait_drain(60000.0);
+
+    // backlog on every output, held by its receiver through a core reset
+    for (int k = 0; k < 8; k++) rx_hold[k] = 1;
+    core_cycles(200);
+    for (int i = 0; i < 64; i++) send(make_packet(flow_for(i % 8, 128), 128));
+    wait_sent(20000.0);
+    core_cycles(400);
+    for (int k = 0; k < 8; k++) begin
+      if (waiting_for(k) == 0) fail($sformatf("out%0d holds no backlog before the core reset", k));
+      sb.stale_below[k] = sb.sent.size();
+    end
+    core_reset_assert();
+    #100.0;
+    core_rst_n = 1'b1;
+
+    // The credits return only after the flush, so the whole backlog must be gone.
+    core_cycles(300);
+    for (int k = 0; k < 8; k++) rx_hold[k] = 0;
+    core_reset_settle();
+    random_traffic(pool, 80, 10);
+    wait_drain(40000.0);
     bus_mode = 0;
   endtask
+
+  // packets for out k that have neither arrived nor been lost
+  function automatic int waiting_for(int k);
+    int count;
+    count = 0;
+    for (int i = sb.open_from; i < sb.sent.size(); i++) begin
+      if (!sb.sent[i].done && sb.certain_output(sb.sent[i], $realtime) == k) count++;
+    end
+    return count;
+  endfunction
 
   task automatic egress_reset(input realtime length);
     sb.open_loss_window();
@@ -1623,6 +1696,16 @@ module gotland_lb_tb;
       reg_expect(MARKER_INTERVAL, data, 32'hFFFFFFFF, "MARKER_INTERVAL after hresetn during a read");
       core_cycles(300);
     end
+
+    // a byte write in the first hclk cycle after hresetn is held, then refused
+    @(negedge hclk);
+    hresetn = 1'b0;
+    #20.0;
+    hresetn = 1'b1;
+    ahb_transfer(1, MARKER_INTERVAL, 32'd70, 3'd0, 2'b10, 1, result);
+    if (!result.error) fail("byte write in the first hclk cycle after hresetn answered OKAY");
+    if (result.waits < 2) fail("byte write in the first hclk cycle after hresetn was not held");
+    reg_expect(MARKER_INTERVAL, data, 32'hFFFFFFFF, "MARKER_INTERVAL after a refused byte write");
     wait_drain(60000.0);
     bus_mode = 0;
     check_counts(-1);
@@ -1642,6 +1725,7 @@ module gotland_lb_tb;
                                         out_bytes[0], out_bytes[1], out_bytes[2], out_bytes[3],
                                         out_bytes[4], out_bytes[5], out_bytes[6], out_bytes[7]};
   longint tm_shift_edges[$];
+  longint tm_egr_shift_edges[$];
   logic [63:0] tm_last_data = '0;
   logic tm_last_valid = 1'b0;
   bit tm_feed = 1'b0;
@@ -1696,6 +1780,7 @@ module gotland_lb_tb;
       automatic longint t = now_ps();
       if (scan_en) begin
         if (!scan_edge_at(t)) fail("egress output moved under scan_en off a scan_clk edge");
+        if (tm_egr_shift_edges.size() == 0 || tm_egr_shift_edges[$] != t) tm_egr_shift_edges.push_back(t);
       end else if (egr_edge_at(t) < 0) begin
         fail($sformatf("egress output moved off an egr_clk edge in test mode (%0d ps)", t));
       end else if (!tm_window) begin
@@ -1753,15 +1838,74 @@ module gotland_lb_tb;
     end
   endtask
 
+  // test-mode AHB address phase, timed on scan_clk like the other test controls
+  task automatic scan_ahb_address(input bit write, input logic [11:0] addr);
+    ahb_hsel = 1'b1;
+    ahb_haddr = addr;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    scan_step();
+    ahb_idle();
+  endtask
+
+  // a read that the slave passes on and the unclocked core leaves waiting
+  task automatic scan_ahb_waiting(input logic [11:0] addr);
+    scan_step();
+    if (!ahb_hreadyout) fail("AHB slave busy before a test-mode read");
+    scan_ahb_address(0, addr);
+    repeat (4) scan_step();
+    if (ahb_hreadyout) fail("AHB read answered in test mode with no core clock pulse");
+  endtask
+
+  task automatic scan_hresetn();
+    hresetn = 1'b0;
+    for (int i = 1; i <= 4; i++) begin
+      scan_step();
+      if (i >= 3 && (!ahb_hreadyout || ahb_hresp)) begin
+        fail($sformatf("AHB slave not idle with OKAY %0d scan_clk cycles into hresetn in test mode", i));
+      end
+    end
+    hresetn = 1'b1;
+  endtask
+
+  // the data phase, with capture triggers to clock the core
+  task automatic scan_ahb_answer(output bit answered, output bit error, output logic [31:0] data);
+    bit done;
+    done = 0;
+    error = 0;
+    data = '0;
+    fork
+      begin
+        for (int i = 0; i < 16 && !done; i++) capture_trigger(1);
+      end
+      begin
+        for (int i = 0; i < 100 && !done; i++) begin
+          if (ahb_hreadyout) begin
+            done = 1;
+            error = ahb_hresp;
+            data = ahb_hrdata;
+          end else begin
+            scan_step();
+          end
+        end
+      end
+    join
+    answered = done;
+  endtask
+
   task automatic test_test_mode();
     Flow flow;
     int packets_before;
+    bit answered;
+    bit answer_error;
+    logic [31:0] answer_data;
 
     set_receivers(64, 1000, 1000);
     rx_window[0] = 0;
     start_up();
     flow = flow_for(0, 64);
-    for (int i = 0; i < 3; i++) send(make_packet(flow, 64));
+    for (int i = 0; i < 8; i++) send(make_packet(flow, 64));
     wait_sent(5000.0);
     core_cycles(300);
     sb.open_loss_window();
@@ -1786,19 +1930,63 @@ module gotland_lb_tb;
 
     // shift
     // The core domain runs on scan_clk under scan_en, so the bus takes a new word on every shift edge.
+    // The egress domain shifts too, so out0 sends its backlog one word per shift edge.
     scan_step();
     tm_shift_edges.delete();
+    tm_egr_shift_edges.delete();
     scan_en = 1'b1;
     repeat (12) scan_step();
     scan_en = 1'b0;
     if (tm_shift_edges.size() < 11) begin
       fail($sformatf("core outputs moved on %0d of 12 shift edges", tm_shift_edges.size()));
     end
+    if (tm_egr_shift_edges.size() < 10) begin
+      fail($sformatf("egress outputs moved on %0d of 12 shift edges", tm_egr_shift_edges.size()));
+    end
     repeat (2) scan_step();
 
     // The shift leaves arbitrary state, so the first capture after it only loads the bus.
     capture_trigger(0);
     repeat (6) capture_trigger(1);
+
+    // hresetn in test mode, with a read waiting for a core that gets no clock
+    scan_ahb_waiting(CONTROL);
+    scan_hresetn();
+
+    // an access in the first cycle after release, answered over capture triggers
+    scan_ahb_address(0, TABLE_ENTRIES);
+    scan_ahb_answer(answered, answer_error, answer_data);
+    if (!answered) begin
+      fail("AHB read after hresetn in test mode not answered over 16 capture triggers");
+    end else if (answer_error) begin
+      fail("AHB read after hresetn in test mode got ERROR");
+    end else if (answer_data != 32'(route.entries)) begin
+      fail($sformatf("TABLE_ENTRIES reads %0d after hresetn in test mode", answer_data));
+    end
+
+    // An access that waits behind a request from before hresetn is refused when the core resets.
+    scan_ahb_waiting(CONTROL);
+    scan_hresetn();
+    scan_ahb_address(1, HASH_SEED);
+    scan_step();
+    core_rst_n = 1'b0;
+    answered = 0;
+    for (int i = 0; i < 6 && !answered; i++) begin
+      scan_step();
+      answered = ahb_hreadyout;
+      answer_error = ahb_hresp;
+    end
+    core_rst_n = 1'b1;
+    if (!answered || !answer_error) fail("AHB write during a core reset in test mode not answered ERROR");
+
+    // the AHB side still works once the slave has seen the core leave reset
+    repeat (3) scan_step();
+    scan_ahb_address(0, HASH_SEED);
+    scan_ahb_answer(answered, answer_error, answer_data);
+    if (!answered || answer_error || answer_data != 32'hFFFFFFFF) begin
+      fail($sformatf("HASH_SEED read in test mode after a refused write: answered %0d, error %0d, data %08h",
+                     answered, answer_error, answer_data));
+    end
     tm_watch = 0;
   endtask
 

@@ -475,6 +475,7 @@ package lb_ref_pkg;
     int truncated_out[8] = '{default: 0};
     logic [63:0] assembly[8][$];
     bit in_packet[8] = '{default: 0};
+    int stale_below[8] = '{default: -1};  // packets below this id were discarded by a queue flush
 
     // watermark rules
     bit check_marker_order = 1;
@@ -612,6 +613,11 @@ package lb_ref_pkg;
           end
         end
         return;
+      end
+
+      if (!cut_short && found.id < stale_below[k]) begin
+        fail($sformatf("out%0d sent packet %0d (ts %0d) from its backlog at the core reset, which the flush discards",
+                       k, found.id, found.ts));
       end
 
       // order on this output
