@@ -91,8 +91,8 @@ reached yet.
    * - R12
      - medium
      - Turned queue macros have north-south M4 supply bars, parallel to M5, so an M5 strap might touch none of them.
-     - M6 straps cross the turned macros and reach the bars through stacked vias, and the pin centres lie on M5 tracks. The core M5 straps are left out over the turned macros rather than stopped short of the pin edge.
-     - ``scripts/check_floorplan.tcl`` (pins on M5 tracks), sign-off grid and ir checks and global route planned
+     - First M6 straps over the turned macros through stacked vias. The turned macros then failed pin access at the router (pins beside the M4 bar ends), so every macro now stands upright and M5 straps cross its east-west bars, with the pins on M4 tracks.
+     - ``scripts/check_floorplan.tcl`` (pin sides, pins on M4 tracks), router pin access of run r03, sign-off grid and ir checks
    * - R13
      - medium
      - The outline was sized before the SDFH swap. About 10,000 chain flops add 730 µm², which gave 51% before the tree.

@@ -389,26 +389,30 @@ Macros                Orientation         Place (lower left, µm)
 ====================  ==================  =====================================================
 Holding FIFO banks    MY (pins east)      stacked at x 8.16, bank 1 at y 43.4 and bank 0 at
                                           y 79.2, centred on the ingress pins
-Queues 0, 2, 4, 6     R270 (pins north)   north row at y 91.1
-Queues 1, 3, 5, 7     R270 (pins north)   south row at y 60.0
+Queues 0, 2, 4, 6     MY (pins east)      x 34.2, 89.3, 144.4 and 199.5, y 87.6
+Queues 1, 3, 5, 7     R0 (pins west)      x 65.5, 120.6, 175.8 and 230.8, y 87.6
 ====================  ==================  =====================================================
 
-- Column c holds queues 2c and 2c + 1 and is centred under the pins of out(2c)
-  and out(2c + 1). The columns start at x 37.3, 92.4, 147.5 and 202.6 µm.
-  Turned, a queue macro is 33.6 µm wide and 8.36 µm high.
-- The queue band takes the queues' share of the flops out of the core height
-  (9,524 of 18,352 sequential cells, 62.4 µm). It holds an egress strip of 22.8 µm along
-  the north edge, the north row, a channel of 22.8 µm and the south row. The
-  egress logic of the north row lies in the strip and that of the south row in
-  the channel.
-- Outputs of the south row cross the north row on M5 and M7, which the macro
-  does not block (its obstruction covers M1 to M4).
-- Each queue macro is placed so that its pin centres fall on M5 tracks (pitch
-  0.048 µm), and with its 0.144 µm pin pitch every pin then has a track of its
-  own. The holding FIFO macros are aligned to M4 tracks.
+- Column c holds queues 2c and 2c + 1 side by side at the top of the core,
+  centred under the pins of out(2c) and out(2c + 1). The two macros of a column
+  face each other across a channel, so the egress logic of both queues lies
+  between them and right under their output pins.
+- The columns stand 55.0 µm apart, one quarter of the span of the output pins.
+  The channel takes 60% of what the two macros (8.36 µm wide each) leave of that
+  pitch, 23.0 µm, and the rest separates the columns for the routes from the
+  distribution logic below to the north pins. The queue logic that does not fit
+  in the channel is placed under the macros.
+- Every macro stands upright, with its pins on M4 tracks (pitch 0.048 µm). The
+  first floorplan turned the queue macros (R270) so that their pins faced north,
+  and the router found no access point for ``rdata_out[0]`` (DRT-0073) at any
+  position or turned orientation tried. With that pin disconnected, it stopped
+  at ``rdata_out[5]``. Both pins lie next to the ends of the macro's M4 supply
+  bars, 24 nm away, and on a horizontal edge a pin can only be reached by a via
+  from M5. We take the via's M4 enclosure against the bar end to be the cause;
+  the router's own reason was not read out. Upright, the same pins passed pin
+  access, reached along M4 as the holding FIFO's pins are.
 - Halos are 1.08 µm wide all round. The slot between the two holding FIFO banks
-  carries a hard blockage, and the gaps between the macros of each row carry
-  soft blockages.
+  carries a hard blockage.
 
 Pins
 ----
@@ -431,7 +435,7 @@ South, AHB, clocks, test     135     M5, M7    x 74.7 to 174.3                 0
 - The outputs start east of the holding FIFO and its 10 µm channel, in the
   fabric's order (out0 at the west to out7 at the east). They take 6.3% of the
   M5 tracks and 8.4% of the M7 tracks along their span, which leaves the rest
-  for the south row's outputs and the straps.
+  for the straps and the routes into the queue channels.
 - The south group runs from ``scan_in`` through the AHB ports, the resets, the
   clocks and the test controls to ``scan_out``. The clock pins lie between x 156
   and 162 µm.
@@ -460,15 +464,8 @@ Power grid
 - M1 and M2 rails under the rows, M5 straps (0.12 µm at a 5.4 µm pitch), M6
   straps (0.288 µm at 5.4 µm) and M7 straps (0.288 µm at 10.8 µm) that are the
   block's supply pins.
-- The holding FIFO macros stand upright, so their M4 supply bars run east-west.
-  Extra M5 straps at a 2.7 µm pitch cross them and connect to the bars.
-- The queue macros are turned, so their M4 bars run north-south, parallel to
-  M5, and an M5 strap may touch none of them. M6 straps cross them instead and
-  reach the bars through stacked M4 to M6 vias. The M6 pitch puts at least one
-  VDD and one VSS strap over every turned macro (8.36 µm high).
-- The core M5 straps are left out over the turned queue macros. The first plan
-  had them stop short of the pin edge. Leaving them out loses no connection,
-  because M5 reaches none of those bars, and it keeps the M5 pin access free.
+- Every macro stands upright, so its M4 supply bars run east-west. Extra M5
+  straps at a 2.7 µm pitch cross them and connect to the bars.
 - Static IR drop is held to 3% per rail from the M7 supply pins, with 3 mW per
   macro. Because that figure rests on the macro's typical view, the drop is an
   estimate.
@@ -493,9 +490,8 @@ Skew                   80 ps     per domain, same script
 Each OCC is placed at the centre of its domain's sinks, not at the pins,
 because a south-edge OCC with a full tree behind it reaches about 470 ps. During
 global placement OCC A is held near the middle of the die, between the bus band
-and the south queue row, and OCC B in the channel between the queue rows,
-between columns 1 and 2. In run r01 they were placed at (123, 42) µm and
-(135, 77) µm. The ICGs, the OCC gates and the hclk mux gates are swapped to
+and the queue columns, and OCC B halfway up the queue columns, between columns
+1 and 2. In run r03 they were placed at (123, 56) µm and (135, 102) µm. The ICGs, the OCC gates and the hclk mux gates are swapped to
 SLVT before placement. At-speed capture times the macro reads through the OCCs
 at full rate, so those paths are estimates like every macro path.
 
@@ -596,18 +592,21 @@ checked with ``make model``, outside CI.
   to 3 words, a holding FIFO of 4 beats, 3 descriptors, the window of 4, and
   one output with prefetch, credits, markers and flush.
 
-Both check ownership, data, order and deadlock. Six checked runs, with and
-without resets, markers and queue closes, passed with no error, between 1.0 and
-27 million states and at most 136 s each. Each decision that the models forced
-has a broken variant that must stop with its expected error, for example the
-write side adopting a pointer, a marker compared with the read pointer
-(R10), a marker replaced on the egress side (C1) and tags that wrap at the
-queue depth (C2).
+Both check ownership, data, order and deadlock. Seven checked runs, with and
+without resets, markers, queue closes and egress resets too short for the core
+to see, passed with no error, between 1.0 and 14 million states and at most
+123 s each. Each decision that the models forced has a broken variant that must
+stop with its expected error, for example the write side adopting a pointer, a
+marker compared with the read pointer (R10), a marker replaced on the egress
+side (C1), tags that wrap at the queue depth (C2), and a read side that adopts
+the write pointer before the core has stopped writing.
 
-The messages model still has the four-phase level flush handshake, with the
-rule that the egress serves a request only after it has seen the previous one
-go low. The toggle handshake of the RTL is covered by the reset runs of the
-testbench only.
+The messages model follows the toggle flush of the RTL (``flush_req``,
+``flush_ack`` and the ``egress_down`` level). The timings that the RTL relies
+on are written into the model as orders of events, for example that a reset
+lasts longer than a synchronizer and that ``flush_ack`` flips four cycles after
+the read pointer jump. Whether the quiet and settle counts give those orders
+has not been checked by timing analysis.
 
 RTL freeze
 ==========

@@ -8,18 +8,15 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 
 source $::env(FLOW_DIR)/placement_procs.tcl
 
-# QUEUE ROWS
-set master [[ord::get_db] findMaster fakeregfile_128x64]
-set macro_width [expr {[$master getWidth] / double($dbu)}]
+# QUEUE COLUMNS
 set queues {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {^g_queue\\?\[(\d+)\\?\]\.u_queue\.} [$inst getName] -> k]} {
     dict set queues $k [$inst getBBox]
   }
 }
-set north_row [expr {[[dict get $queues 0] yMin] / double($dbu)}]
-set south_row [expr {[[dict get $queues 1] yMin] / double($dbu)}]
-set strip [expr {$north_row - $south_row - $macro_width}]
+set queue_bottom [expr {[[dict get $queues 0] yMin] / double($dbu)}]
+set queue_top [expr {[[dict get $queues 0] yMax] / double($dbu)}]
 
 # BUS BAND
 # Stage 1 is set at the west end of the band along the south, stage 2 at the east end, each in a
@@ -60,12 +57,12 @@ foreach inst [$block getInsts] {
 
 # OCCS
 # Each OCC stands at the centre of its domain's registers, to keep the tree within its budget:
-# OCC A in the middle of the logic between the bus band and the queue band, OCC B in the channel
-# between the queue rows, between columns 1 and 2.
+# OCC A in the middle of the logic between the bus band and the queue columns, OCC B halfway up
+# the queue columns, between columns 1 and 2.
 set size 6.0
 set middle [expr {($core_left + $core_right) / 2}]
-set centre [expr {($band_top + $south_row) / 2}]
+set centre [expr {($band_top + $queue_bottom) / 2}]
 cluster {u_occ_a.*} [expr {$middle - $size}] [expr {$centre - $size / 2}] [expr {$middle + $size}] [expr {$centre + $size / 2}]
-set gap_middle [expr {([[dict get $queues 3] xMax] + [[dict get $queues 5] xMin]) / 2.0 / $dbu}]
-set channel [expr {$south_row + $macro_width + $strip / 2}]
-cluster {u_occ_b.*} [expr {$gap_middle - $size}] [expr {$channel - $size / 2}] [expr {$gap_middle + $size}] [expr {$channel + $size / 2}]
+set gap_middle [expr {([[dict get $queues 3] xMax] + [[dict get $queues 4] xMin]) / 2.0 / $dbu}]
+set halfway [expr {($queue_bottom + $queue_top) / 2}]
+cluster {u_occ_b.*} [expr {$gap_middle - $size}] [expr {$halfway - $size / 2}] [expr {$gap_middle + $size}] [expr {$halfway + $size / 2}]

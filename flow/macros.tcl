@@ -19,53 +19,33 @@ set master [[ord::get_db] findMaster fakeregfile_128x64]
 set macro_width [expr {[$master getWidth] / double($dbu)}]
 set macro_height [expr {[$master getHeight] / double($dbu)}]
 
-# QUEUE BAND
-# The queues' share of the flops sets the height of the band that holds their two macro rows,
-# the strip along the north edge and the channel between the rows. The macros are turned (R270)
-# so that their pins face north: the egress logic of the north row lies in the strip, that of
-# the south row in the channel.
-set flops 0
-set queue_flops 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential]} {
-    incr flops
-    if {[string match g_queue* [$inst getName]]} {
-      incr queue_flops
-    }
-  }
-}
-set band [expr {($core_top - $core_bottom) * $queue_flops / $flops}]
-set strip [expr {($band - 2 * $macro_width) / 2}]
-set north_row [expr {$core_top - $strip - $macro_width}]
-set south_row [expr {$north_row - $strip - $macro_width}]
-
-# QUEUE MACROS
-# Column c holds queues 2c (north row) and 2c+1 (south row), centred under the pins of their outputs.
-set gaps {}
+# QUEUE COLUMNS
+# Column c holds queues 2c and 2c+1 under the pins of out(2c) and out(2c+1), at the top of the
+# core. The macros stand upright and face each other across a channel, queue 2c mirrored (MY)
+# with its pins east and queue 2c+1 unmirrored (R0) with its pins west, so that both queues'
+# egress logic lies between them, under their outputs. Turned by 90 degrees, the macro's pins
+# beside its M4 supply bars could only be reached by a via from M5, and the router found no
+# legal access point for them.
+lassign [pin_box "out0_*"] outputs_left
+lassign [pin_box "out7_*"] - - outputs_right
+set pitch [expr {($outputs_right - $outputs_left) / 4}]
+set channel [expr {0.6 * ($pitch - 2 * $macro_width)}]
+set queue_bottom [expr {$core_top - $halo - $macro_height - 0.05}]
 dict for {name inst} $macros {
   if {![regexp {^g_queue\\?\[(\d+)\\?\]\.u_queue\.} $name -> k]} continue
   set column [expr {$k / 2}]
   lassign [pin_box "out[expr {2 * $column}]_*"] west
   lassign [pin_box "out[expr {2 * $column + 1}]_*"] - - east
-  set x [expr {($west + $east - $macro_height) / 2}]
-  set y [expr {$k % 2 ? $south_row : $north_row}]
-  place_macro $inst $x $y R270
-  on_track $inst M5 x
-  $inst setPlacementStatus FIRM
-  dict set gaps $column [list $x [expr {$x + $macro_height}]]
-}
-utl::info FLW 902 [format "Queue band %.1f um (%d of %d flops), strip %.1f um, rows at %.1f and %.1f um" \
-  $band $queue_flops $flops $strip $north_row $south_row]
-
-# Soft blockages keep the gaps between the macros of a row for routing, and the cells that
-# the placer would crowd there at the mouths of the channel.
-foreach column {0 1 2} {
-  set left [expr {[lindex [dict get $gaps $column] 1] + $halo}]
-  set right [expr {[lindex [dict get $gaps [expr {$column + 1}]] 0] - $halo}]
-  foreach row [list $north_row $south_row] {
-    blockage $left $row $right [expr {$row + $macro_width}] 1
+  set centre [expr {($west + $east) / 2}]
+  if {$k % 2} {
+    place_macro $inst [expr {$centre + $channel / 2}] $queue_bottom R0
+  } else {
+    place_macro $inst [expr {$centre - $channel / 2 - $macro_width}] $queue_bottom MY
   }
+  on_track $inst M4 y
+  $inst setPlacementStatus FIRM
 }
+utl::info FLW 902 [format "Queue columns %.1f um apart, channel %.1f um, macros from y %.1f um" $pitch $channel $queue_bottom]
 
 # HOLDING FIFO
 # Both banks stand upright in a stack at the west, inward of the ingress pins, mirrored (MY) so

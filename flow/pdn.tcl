@@ -19,17 +19,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# UPRIGHT MACROS
-# The holding FIFO's M4 bars run east-west, so M5 straps cross and reach them.
+# MACROS
+# Every macro stands upright, so its M4 bars run east-west and M5 straps cross and reach them.
 define_pdn_grid -name upright -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} \
   -halo "$::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)"
 add_pdn_stripe -grid upright -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid upright -layers {M4 M5}
 add_pdn_connect -grid upright -layers {M5 M6}
-
-# TURNED MACROS
-# On the queue macros the bars run north-south, parallel to M5, so the M6 straps reach them
-# through stacked vias.
-define_pdn_grid -name turned -voltage_domains CORE -macro -default -orient {R90 R270 MXR90 MYR90} \
-  -halo "$::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)"
-add_pdn_connect -grid turned -layers {M4 M6}

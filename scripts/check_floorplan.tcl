@@ -84,43 +84,47 @@ proc pin_side {inst} {
   return [dict keys $sides]
 }
 
-set m5 [$block findTrackGrid [$tech findLayer M5]]
-set m5_tracks [$m5 getGridX]
-set m5_origin [lindex $m5_tracks 0]
-set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_origin}]
+# Every macro stands upright with its pins on M4 tracks. The holding FIFO banks face east, and
+# each queue pair faces its own channel: queue 2c east, queue 2c+1 west.
+set m4 [$block findTrackGrid [$tech findLayer M4]]
+set m4_tracks [$m4 getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
 foreach inst $macros {
   set name [$inst getName]
-  set wanted [expr {[string match g_queue* $name] ? "north" : "east"}]
+  set wanted east
+  if {[regexp {^g_queue\\?\[(\d+)\\?\]} $name -> k] && $k % 2} {
+    set wanted west
+  }
   set sides [pin_side $inst]
   verdict "macro pins face $wanted" [expr {$sides eq $wanted}] "$name [$inst getOrient], pins on $sides"
-  if {$wanted eq "north"} {
-    set off 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND}} continue
-      if {([middle_x [$iterm getBBox]] - $m5_origin) % $m5_pitch} {
-        incr off
-      }
+  set off 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {([middle_y [$iterm getBBox]] - $m4_origin) % $m4_pitch} {
+      incr off
     }
-    verdict "queue pins on M5 tracks" [expr {!$off}] "$name, $off pins off track"
   }
+  verdict "macro pins on M4 tracks" [expr {!$off}] "$name, $off pins off track"
 }
 
-# Column c holds queue 2c in the north row and 2c+1 in the south row, under their outputs' pins
+# Column c holds queues 2c and 2c+1 side by side under their outputs' pins, at the top of the core
 proc pins_of {pattern} {
   upvar #0 block block
   return [lmap bterm [$block getBTerms] { if {![string match $pattern [$bterm getName]]} continue; set bterm }]
 }
+set core [$block getCoreArea]
 set placed 0
 for {set k 0} {$k < 8} {incr k} {
   set inst [$block findInst "g_queue\\\[$k\\\].u_queue.u_ram.u_macro"]
   set partner [$block findInst "g_queue\\\[[expr {$k ^ 1}]\\\].u_queue.u_ram.u_macro"]
-  set xs [lmap bterm [pins_of "out${k}_*"] { middle_x [$bterm getBBox] }]
+  set xs [lmap bterm [concat [pins_of "out${k}_*"] [pins_of "out[expr {$k ^ 1}]_*"]] { middle_x [$bterm getBBox] }]
   set box [$inst getBBox]
   set centre [middle_x $box]
-  set reach [expr {[$box xMax] - [$box xMin]}]
-  set column [expr {$centre >= [tcl::mathfunc::min {*}$xs] - $reach && $centre <= [tcl::mathfunc::max {*}$xs] + $reach}]
-  set row [expr {($k % 2 == 0) == ([[$inst getBBox] yMin] > [[$partner getBBox] yMin])}]
-  if {$column && $row} {
+  set column [expr {$centre >= [tcl::mathfunc::min {*}$xs] && $centre <= [tcl::mathfunc::max {*}$xs]}]
+  set pair [expr {[$box yMin] == [[$partner getBBox] yMin] && ($k % 2 == 0) == ([$box xMin] < [[$partner getBBox] xMin])}]
+  set top [expr {[$core yMax] - [$box yMax] < 2 * [setting MACRO_HALO] * $dbu}]
+  if {$column && $pair && $top} {
     incr placed
   }
 }
@@ -154,7 +158,7 @@ foreach blockage [$block getBlockages] {
     incr hard
   }
 }
-verdict "channel blockages" [expr {$hard >= 1 && $soft >= 8}] "$hard hard, $soft soft"
+verdict "channel blockages" [expr {$hard >= 1 && $soft >= 2}] "$hard hard, $soft soft"
 # Centre of the cells whose names match, in microns
 proc centre_of {patterns} {
   upvar #0 block block dbu dbu
