@@ -32,6 +32,23 @@ proc tree_root {net} {
   return ""
 }
 
+# Latest rising clock arrival at a sink, in ps. Only arrivals that the timer tags as propagated
+# clock count: the clock muxes' select stages also reach the tree as data, half a period late.
+proc clock_arrival {pin clock} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} continue
+    set arrival [expr {[$path arrival] * 1e12}]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  $paths finish
+  return $latest
+}
+
 if {[catch {
   set design [check_input DESIGN]
   set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$mode.sdc"}]
@@ -52,6 +69,7 @@ if {[catch {
   }
 
   set parasitics [check_parasitics]
+  sta::worst_slack_cmd max
 
   # SINKS BY DOMAIN
   # Flops and macro clock pins whose clock comes from a root. The OCC controllers and the clock
@@ -110,8 +128,8 @@ if {[catch {
         incr unclocked
         continue
       }
-      set arrival [get_property $pin arrival_max_rise]
-      if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      set arrival [clock_arrival $pin $clock]
+      if {$arrival eq ""} {
         incr unclocked
         continue
       }
