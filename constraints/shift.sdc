@@ -12,14 +12,6 @@ set_case_analysis 0 [get_ports {core_clk egr_clk hclk}]
 
 source constraints/environment.sdc
 
-# FUNCTIONAL INPUTS
-# scan_en holds every scan flop on its SI input, so the D inputs are not captured in this mode.
-# Their hold checks would hold the OCC and mux branches of scan_clk against each other.
-set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
-if {[llength $scan_flops] > 0} {
-  set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
-}
-
 # PORTS
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
@@ -28,3 +20,13 @@ set_input_delay {*}$scan -max 2000 $data_inputs
 set_input_delay {*}$scan -min 0 $data_inputs
 set_output_delay {*}$scan -max 2000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
+
+# FUNCTIONAL INPUTS
+# scan_en holds every scan flop on its SI input, so a register's data does not reach the D inputs
+# in this mode. Their hold checks would hold the OCC and mux branches of scan_clk against each
+# other. Paths from the ports keep their hold checks. This comes after the port budgets, because a
+# -from exception is carried in every arrival that the mean-arrival measurement reads.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+if {[llength $scan_flops] > 0} {
+  set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+}

@@ -131,6 +131,18 @@ Modes in the constraints
   timed against scan_clk in shift.
 - hclk is created in capture as well, where it clocks only the select stages of
   the hclk mux. Its paths to scan_clk are bounded as a crossing.
+- In ``shift``, the hold checks from registers to the D inputs of the scan
+  flops are cut. Every scan flop's SE pin is driven from ``scan_en``, which the
+  floorplan check counts (18,295 flops and clock gates, none elsewhere), so with
+  ``scan_en`` at 1 each flop takes SI and its D input is not captured. The
+  shift simulation through all 16 chains shows the same on the netlist. Without
+  the cut, the data paths between the OCC A, OCC B and hclk mux branches of
+  scan_clk would be held against each other, though they are never captured.
+  Paths from the ports keep their hold checks.
+- The flow SDC times every mode at once with ``scan_en`` free. It cuts the same
+  D input hold checks under scan_clk, since a D input is captured under
+  scan_clk only in capture mode and only in the hclk branch, where hclk times
+  the same launch and capture tree below the mux.
 
 Resets
 ======
