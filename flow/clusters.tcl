@@ -20,8 +20,10 @@ set queue_top [expr {[[dict get $queues 0] yMax] / double($dbu)}]
 
 # BUS BAND
 # Stage 1 is set at the west end of the band along the south, stage 2 at the east end, each in a
-# box sized for its flops at 60% density. Soft blockages keep the rest of the band, apart from the
-# middle of the south edge with its pins, clear of the distribution above it.
+# box sized for its flops. Stage 1 is sized at 35% density and stage 2 at 60%, because the input
+# hold repair puts about 1.6 delay cells per bit in front of stage 1, and at 60% that corner
+# overflowed in global routing. Soft blockages keep the rest of the band, apart from the middle of
+# the south edge with its pins, clear of the distribution above it.
 lassign [pin_box "bus_in_*"] - - - bus_top
 set band_top [expr {$bus_top + 1.0}]
 set stage_flops 0
@@ -32,17 +34,18 @@ foreach inst [$block getInsts] {
 }
 set twin [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
 set flop_area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu) ** 2}]
-set stage_width [expr {$stage_flops * $flop_area / 0.6 / ($band_top - $core_bottom)}]
+set stage1_width [expr {$stage_flops * $flop_area / 0.35 / ($band_top - $core_bottom)}]
+set stage2_width [expr {$stage_flops * $flop_area / 0.6 / ($band_top - $core_bottom)}]
 set west_edge [expr {$core_left + 1.0}]
 set east_edge [expr {$core_right - 1.0}]
-set stage1 [cluster {u_bus.*stage1*} $west_edge $core_bottom [expr {$west_edge + $stage_width}] $band_top]
-set stage2 [cluster {u_bus.out* u_bus.*stage2*} [expr {$east_edge - $stage_width}] $core_bottom $east_edge $band_top]
+set stage1 [cluster {u_bus.*stage1*} $west_edge $core_bottom [expr {$west_edge + $stage1_width}] $band_top]
+set stage2 [cluster {u_bus.out* u_bus.*stage2*} [expr {$east_edge - $stage2_width}] $core_bottom $east_edge $band_top]
 lassign [pin_box "ahb_*"] south_left
 lassign [pin_box "scan_out*"] - - south_right
-blockage [expr {$west_edge + $stage_width + 1.0}] $core_bottom [expr {$south_left - 5.0}] $band_top 1
-blockage [expr {$south_right + 5.0}] $core_bottom [expr {$east_edge - $stage_width - 1.0}] $band_top 1
-utl::info FLW 903 [format "Bus band %.1f um high, stage boxes %.1f um wide with %d and %d cells" \
-  [expr {$band_top - $core_bottom}] $stage_width $stage1 $stage2]
+blockage [expr {$west_edge + $stage1_width + 1.0}] $core_bottom [expr {$south_left - 5.0}] $band_top 1
+blockage [expr {$south_right + 5.0}] $core_bottom [expr {$east_edge - $stage2_width - 1.0}] $band_top 1
+utl::info FLW 903 [format "Bus band %.1f um high, stage boxes %.1f and %.1f um wide with %d and %d cells" \
+  [expr {$band_top - $core_bottom}] $stage1_width $stage2_width $stage1 $stage2]
 
 # CLOCK PATH
 # The clock gates and the OCC and mux gates take the fastest Vt, to keep the insertion delay

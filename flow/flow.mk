@@ -8,7 +8,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(FLOW_WORK) \
-	NUM_CORES=4 \
+	NUM_CORES=8 \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/gotland_lb/base

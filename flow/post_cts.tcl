@@ -1,6 +1,8 @@
 # MACRO CLOCK PINS ON THE REGISTER TREE
-# Each register file clock pin joins the leaf net of the nearest flop that the same root net
-# clocks through buffers alone, so that the macro sees the registers' insertion delay.
+# Each register file clock pin gets a buffer of its own, driven from the net above the leaf of
+# the nearest flop that the same root net clocks through buffers alone. The macro then sees the
+# registers' insertion delay. Its clock pin takes 25 fF, so on the leaf net it slowed the
+# leaf's flops by about 30 ps.
 proc clock_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -15,8 +17,9 @@ proc clock_root {net} {
   }
 }
 
+set block [ord::get_db_block]
 set leaves {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -29,6 +32,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict lappend leaves $root [list [$inst getLocation] $net]
 }
 
+set count 0
 foreach entry $::macro_clock_pins {
   lassign $entry iterm root
   set pin_box [$iterm getBBox]
@@ -47,9 +51,20 @@ foreach entry $::macro_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName] ([expr {$best_distance / 1000.0}] um)"
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$count]
+  set net [odb::dbNet_create $block clknet_macro_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName] from [$parent getName]"
+  incr count
 }
+global_connect
 
 # PORT BUDGETS FROM THE TREE
 # The port budgets count from the mean clock arrival at the registers, which exists only once

@@ -29,3 +29,28 @@ Not run
 =======
 
 Everything after the tree: setup repair after CTS, routing, sign-off.
+
+Follow-up: the cause
+====================
+
+The tree was built again on the r01 placement with the register files' clock pins hung on the
+register leaves and clock wires estimated as M5 (commit of run r03's flow settings), and the hold
+slack of every register input was read before repair. The scan-branch crossing was real but small.
+The main cause was the 20 ps hold margin:
+
+================================  ==========  ===================  =========
+Endpoints at the fast corner      Timed       Below the 20 ps      Below 0
+================================  ==========  ===================  =========
+Scan inputs (SI)                  17,877      16,121               1,737
+Data inputs (D)                   2,381       1,555                895
+================================  ==========  ===================  =========
+
+Most scan links held with 10 to 20 ps to spare, so repair went after all of them with BUFx2 cells
+of about 8 ps each at the fast corner. The worst data inputs are port paths (512 bus flops, the
+ingress beat and timestamp flops) at -40 to -60 ps, where the input's minimum delay of 0 counts
+from the mean clock arrival.
+
+With the margin at 5 ps, the HB delay cells freed for hold repair (the platform bars them with the
+other *xp* cells) and scan flop D inputs under scan_clk no longer timed across the OCC and mux
+branches, repair ended at +5.0 ps with 4,247 buffers (+2.8% area) in 5 minutes. That run then
+stopped at the router's pin access on the turned queue macros, recorded under r03.
