@@ -623,6 +623,22 @@ has not been checked by timing analysis.
 RTL freeze
 ==========
 
-RTL freeze has not been declared. At freeze the outline derived from the first
-synthesis (249.05 x 124.47 µm at ``TABLE_ENTRIES`` = 128) joins the locked
-limits, and coverage joins CI.
+RTL freeze is declared at commit 4e368bc, whose ``rtl/`` every later commit
+keeps unchanged. The first full pass (runs r02 to r04) called for no RTL
+change: its misses were met by constraints, floorplan and flow settings, and
+the new tests for the mutant survivors and coverage needed none. From here an
+RTL change is an ECO.
+
+The outline at 48% starting utilization, derived from the first synthesis at
+``TABLE_ENTRIES`` = 128 with chain flops at SDFH area:
+
+=============  ==============  ===============  ================
+Outline        Width (µm)      Height (µm)      Area (µm²)
+=============  ==============  ===============  ================
+Die            249.05          124.47           30,999.25
+Core           244.73          120.15           29,404.31
+=============  ==============  ===============  ================
+
+Coverage runs in CI (``make coverage``): 100% of RTL lines and 99.8% of
+branches over the eleven bench runs, with two reasoned exclusions
+(Gotland-LB verification, section Coverage).
