@@ -147,11 +147,14 @@ proc port_buffer {bterm} {
       return $inst
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] [$bterm getName]_scan_buffer]
+  # The names take no brackets: an extracted SPEF escaped scan_in[0]_scan_buffer otherwise than
+  # the netlist, and sign-off found no parasitics for the scan port nets.
+  set base [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${base}_scan_buffer]
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
   $buffer setPlacementStatus PLACED
-  set inner [odb::dbNet_create $block [$bterm getName]_scan]
+  set inner [odb::dbNet_create $block ${base}_scan]
   if {[$bterm getIoType] eq "INPUT"} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner

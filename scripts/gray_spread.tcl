@@ -62,6 +62,7 @@ if {[catch {
   }
 
   set parasitics [check_parasitics]
+  sta::worst_slack_cmd max
 
   # POINTERS
   # Each bit's synchronizer first stage, found by name, and the Gray register bit that feeds it
