@@ -625,9 +625,12 @@ RTL freeze
 
 RTL freeze is declared at commit 4e368bc, whose ``rtl/`` every later commit
 keeps unchanged. The first full pass (runs r02 to r04) called for no RTL
-change: its misses were met by constraints, floorplan and flow settings, and
-the new tests for the mutant survivors and coverage needed none. From here an
-RTL change is an ECO.
+change. Its tree, pin access and congestion problems were met by constraints,
+floorplan and flow settings, its remaining hold and slew misses are for an
+ECO on the routed database, and the new tests for the mutant survivors and
+coverage needed none. The sign-off comparison of the routed netlist with the
+RTL is still open (81 registers differ, while the netlist matches the
+synthesized one). From here an RTL change is an ECO.
 
 The outline at 48% starting utilization, derived from the first synthesis at
 ``TABLE_ENTRIES`` = 128 with chain flops at SDFH area:

@@ -2,8 +2,9 @@
 Flow runs
 =========
 
-Each run was made with the flow's Makefile from a clean build folder, four threads, at the commit
-named. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty.
+Each run was made with the flow's Makefile at the commit named, r01 and r02 on four threads and
+the later runs on eight, from a clean build folder or, where the record says so, from the
+synthesis of r01. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty.
 Before the clock tree the clocks are ideal and the parasitics are placement estimates.
 
 =====  =======  ============  ============  =============  ========  =========  ==========  ======  =====================================
@@ -11,6 +12,16 @@ Run    Commit   Stage         WNS func      WNS capture    TNS       Hold       
 =====  =======  ============  ============  =============  ========  =========  ==========  ======  =====================================
 r01    4e368bc  placement     +6.7 ps       -1.4 ps        -1.4 ps   not run    not routed  n/a     die 249.05 x 124.47 um, 48.5% start
 r02    6fa507c  CTS, stopped  not reported  not reported   n/a       -133 ps    not routed  n/a     +7.6% cell area in hold buffers
+r03a   cbdb727  GRT, stopped  +0.8 ps CTS   not reported   n/a       +5.0 ps    pin access  n/a     +2.6% hold buffers, turned queues
+r03b   c0a744a  GRT, stopped  +4.5 ps CTS   not reported   n/a       +5.0 ps    1,180       n/a     upright queues, +2.8% hold buffers
+r04    c65ad0b  routed, GDS   +23.5 ps SS   +23.7 ps SS    0.0 ps    -79.2 ps   0           0        81,873 cells, 54.1%, SLVT 12.35%
 =====  =======  ============  ============  =============  ========  =========  ==========  ======  =====================================
 
-Records: r01_placement.rst, r02_cts_attempt.rst.
+WNS and hold in the flow columns are the flow's own repair figures over both corners at once
+(setup slack margin 0, hold margin 5 ps), with placement or global-route parasitics. Sign-off
+figures, per mode and corner with extracted parasitics, are in the run records.
+
+For r04 the WNS and hold columns are sign-off's, worst over modes and corners (hold -79.2 ps in
+shift at SS), and DRC counts the router's markers.
+
+Records: r01_placement.rst, r02_cts_attempt.rst, r03_upright_queues.rst, r04_routed.rst.
