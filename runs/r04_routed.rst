@@ -107,7 +107,8 @@ Other sign-off failures of this run, each in ``signoff/pending``:
 - ``parasitics``: 32 of 81,709 loaded nets without full parasitics, among them the 16 ``scan_in``
   nets.
 - ``crossings`` and ``structure``: no ``[[crossing]]`` entry and 10 unread AHB inputs not listed.
-  Both were listed after this run; ``signoff run --only crossings`` then passed 15 of 15 items.
+  Both were listed after this run; ``signoff run --only crossings`` then passed 15 of 15 items and
+  ``--only structure`` 7 of 7.
 
 - ``power`` and ``ir`` stopped: ``the parasitics do not fit the layout (instance
   scan_in\[0\]_scan_buffer:A not found)``. The stitch now names those buffers without brackets.
@@ -121,7 +122,15 @@ Other sign-off failures of this run, each in ``signoff/pending``:
 Passed in this run: lock, design, placement, size, macros, equiv, lvs (metal traced to the cells'
 pins; the kit has no LVS deck), grid, routing (no marker), drc (65 of the 325 windows drawn; the
 29,414 markers in rules that stock blocks break too are not judged), bench, coverage, mutants
-(28 of 30 and 19 of 20) and corners. @MORE@
+(28 of 30 and 19 of 20), corners, constrained, exceptions, sdc and goals. The run ended::
+
+   SIGNOFF FAIL gotland_lb (not signed off): 18 passed; failed: gatesim, rtl, structure, crossings,
+   power, ir, parasitics, slack, clocks, electrical, record
+
+- ``clocks``: clock-pin slew at TT up to 63.8 ps against 60 ps on 20 pins of one gated leaf.
+- ``record``: no row in runs/signoff.csv; the run was made without ``--record``.
+
+The whole run took 36 minutes.
 
 Own checks on the routed design
 ===============================

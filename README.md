@@ -41,6 +41,7 @@ coverage and mutant figures are also those of CI at commit b7814f0.
 | Insertion delay, shift | <= 420 ps | core 421.6 ps (open), egress 376.9, register 299.3 ps | r04, scripts/clock_tree.tcl, SPEF |
 | Skew per domain | <= 80 ps | core 80.1 ps (open), egress 59.0, register 25.9 ps | r04, scripts/clock_tree.tcl, SPEF |
 | Slew | Liberty's and the SDC's | 87 pins over 320 ps at SS (open) | r04, signoff electrical |
+| Clock-pin slew at TT | <= 60 ps | 63.8 ps on 20 pins of one leaf (open) | r04, signoff clocks |
 | SLVT share | <= 32% of cells | 12.35% (10,108 of 81,873) | r04, scripts/slvt_share.tcl |
 | Static IR drop per rail | <= 3% | not measured: the analysis stopped on the scan buffer names (open) | r04, signoff ir |
 | Router violations, DRC, LVS | 0; no error beyond a stock block's | 0; DRC passes (65 of 325 windows sampled); LVS passes (metal traced to cell pins) | r04, signoff routing, drc, lvs |
@@ -70,8 +71,8 @@ sign-off.
 
 Open, each listed in `signoff/pending`:
 
-- hold on a few short paths in every mode and slew on 87 pins, both for an ECO on the routed
-  database (the flow repairs them at global route, not after detailed routing);
+- hold on a few short paths in every mode, slew on 87 pins and clock slew on one leaf, all for an
+  ECO on the routed database (the flow repairs them at global route, not after detailed routing);
 - parasitics, power and IR drop, stopped by the bracketed names of the scan port buffers in the
   extracted SPEF; the stitch now names them without brackets, for the next run;
 - the test-mode bench run on the routed netlist, which checks function after a shift that on the
@@ -80,6 +81,7 @@ Open, each listed in `signoff/pending`:
   matches the synthesized one);
 - core skew 80.1 ps and shift-mode core insertion 421.6 ps, each just over its target;
 - `scan_out` unknown after reset in the four-state simulation of the stitched netlist;
+- the run record (runs/signoff.csv), since the first full run was made without `--record`;
 - two mutants (hclk mux reset, OCC A controller reset) and one control mutant that no port-level
   test within the interface's protocol can catch (doc/verification.rst).
 
