@@ -15,9 +15,11 @@ The design is **not signed off**. RTL freeze is declared at commit 4e368bc (doc/
 RTL freeze). Run r04 (flow of commit c65ad0b, runs/r04_routed.rst) took the frozen RTL to a routed
 database and GDS with no router violation, and the first full `signoff run` on it met setup in
 every mode and corner and passed DRC, LVS, routing, equivalence, the bench, coverage and mutants.
-It left hold misses on a few short paths, slew on 87 pins, three checks stopped by the scan buffer
-names and a failing test-mode run on the routed netlist, each in `signoff/pending`. The bench,
-coverage and mutant figures are also those of CI at commit b7814f0.
+It ended SIGNOFF FAIL: hold misses on a few short paths, slew on 87 pins and on one clock leaf,
+three checks stopped by the scan buffer names, a failing test-mode run on the routed netlist, an
+unexplained RTL comparison and the missing run record, each in `signoff/pending`. Its crossing and
+structure failures were mended after the run and pass alone. The bench, coverage and mutant
+figures are also those of CI at commit d82c09b.
 
 ## Targets and results
 
@@ -109,4 +111,5 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and, for `make model`, the Debian p
 | `make model` | the Murphi models (outside CI) |
 
 `build/` holds every result and is never committed. The flow runs on eight threads; a clean
-`make signoff` takes about three hours on this machine, most of it in detailed routing.
+`make signoff` takes about four hours on this machine: three for the flow, most of it in
+detailed routing, and 36 minutes for the sign-off run.
