@@ -51,13 +51,16 @@ early: place
 check-floorplan: place
 	$(FLOOR_CHECK)
 
-# The floorplan check must fail on a turned macro with a pin on the wrong side, and on an M9 setting.
+# The floorplan check must fail on a turned macro with a pin on the wrong side, on an M9 setting
+# and on an outline other than the frozen one.
 check-floorplan-bad: place
 	mkdir -p $(BUILD)/logs
 	! CHECK_EDIT=tests/cases/check_floorplan/turned_macro.tcl $(FLOOR_CHECK) > $(BUILD)/logs/floorplan_bad_macro.log 2>&1
 	grep -q "FAIL" $(BUILD)/logs/floorplan_bad_macro.log
 	! SETTINGS=tests/cases/check_floorplan/wrong_layers.mk $(FLOOR_CHECK) > $(BUILD)/logs/floorplan_bad_layers.log 2>&1
 	grep -q "FAIL" $(BUILD)/logs/floorplan_bad_layers.log
+	! SETTINGS=tests/cases/check_floorplan/moved_outline.mk $(FLOOR_CHECK) > $(BUILD)/logs/floorplan_bad_outline.log 2>&1
+	grep -q "FAIL die as frozen" $(BUILD)/logs/floorplan_bad_outline.log
 
 # OWN CHECKS
 selftest:

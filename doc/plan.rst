@@ -393,6 +393,11 @@ rows (0.27 µm) and sites (0.054 µm), and the die 249.05 x 124.47 µm (ratio
 measures 48.5% utilization. The first estimate of 215 x 107 µm assumed 47,700
 cells and 10,000 chain flops.
 
+Since RTL freeze the die (0 0 249.048 124.470) and the core (2.160 2.160
+246.888 122.310) stand as fixed settings in the flow, so that a later
+synthesis can't move them. The floorplan check holds the database to both
+and the die to the specification's 31,000 µm² goal.
+
 Macro placement
 ---------------
 

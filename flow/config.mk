@@ -31,7 +31,8 @@ export SKIP_REPORT_METRICS = 1
 export SYNTH_SCRIPT           = $(PROJECT)/flow/synth.tcl
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
-export SYNTH_ARGS             = -noabc
+# The AHB slave's state keeps the RTL's encoding, so that its registers match the RTL one to one.
+export SYNTH_ARGS             = -noabc -nofsm
 export ADDER_MAP_FILE         =
 export ABC_CLOCK_PERIOD_IN_PS = 833
 
@@ -42,7 +43,10 @@ export CLOCK_GATE_CELL      = ICGx2_ASAP7_75t_SL
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # FLOORPLAN
-export PRE_FLOORPLAN_TCL   = $(PROJECT)/flow/outline.tcl
+# Outline frozen with the RTL: 2:1 at 48% utilization of the first scan-counted synthesis
+export DIE_AREA  = 0 0 249.048 124.470
+export CORE_AREA = 2.160 2.160 246.888 122.310
+
 export POST_FLOORPLAN_TCL  = $(PROJECT)/flow/scan_swap.tcl
 export IO_CONSTRAINTS      = $(PROJECT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros.tcl
@@ -65,6 +69,12 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.62
+
+# Repair aims 20% inside the Liberty slew and capacitance limits. Long nets from small drivers
+# passed repair on placement estimates at 320 ps and reached 459 ps at SS once routed.
+export SLEW_MARGIN     = 20
+export CAP_MARGIN      = 20
+export MAX_WIRE_LENGTH = 100
 
 # Timing-driven global placement diverged here (GPL-0304) once it kept the resizer's buffers.
 # Timing is repaired after placement instead.

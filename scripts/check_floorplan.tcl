@@ -62,6 +62,30 @@ set ratio [expr {double([$die xMax] - [$die xMin]) / ([$die yMax] - [$die yMin])
 verdict "outline 2:1, long side east-west" [expr {abs($ratio - 2.0) <= 0.02}] \
   [format "%.2f x %.2f um, ratio %.3f" [expr {([$die xMax] - [$die xMin]) / $dbu}] [expr {([$die yMax] - [$die yMin]) / $dbu}] $ratio]
 
+# FROZEN OUTLINE
+# The die and core stand in the settings, and the die keeps the specification's 31,000 um2 goal.
+proc box_text {box} {
+  upvar #0 dbu dbu
+  return [format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+proc same_box {text box} {
+  upvar #0 dbu dbu
+  if {[llength $text] != 4} {
+    return 0
+  }
+  foreach want $text have [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    if {abs($want * $dbu - $have) > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+set die_setting [setting DIE_AREA]
+set core_setting [setting CORE_AREA]
+verdict "die as frozen" [expr {[same_box $die_setting $die] && [area $die] <= 31000.0}] \
+  [format "%s um (setting %s), %.2f um2" [box_text $die] $die_setting [area $die]]
+verdict "core as frozen" [same_box $core_setting [$block getCoreArea]] "[box_text [$block getCoreArea]] um (setting $core_setting)"
+
 # MACROS
 set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
 set queues [lsearch -all -inline -regexp [lmap inst $macros { $inst getName }] {^g_queue}]

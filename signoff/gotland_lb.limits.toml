@@ -99,3 +99,8 @@ min = 2
 [[goal]]
 figure = "bench_max_bus_latency_cycles"
 max = 2
+
+# Outline frozen with the RTL: 2:1, 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31000

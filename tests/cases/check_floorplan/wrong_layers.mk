@@ -1,3 +1,5 @@
+export DIE_AREA  = 0 0 249.048 124.470
+export CORE_AREA = 2.160 2.160 246.888 122.310
 export TARGET_UTILIZATION = 0.48
 export MACRO_HALO         = 1.08
 export MIN_ROUTING_LAYER  = M2
