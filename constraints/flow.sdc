@@ -29,11 +29,38 @@ source constraints/crossings.sdc
 
 # TEST PORTS
 set scan [at_mean_arrival scan_clk]
-set test_inputs [get_ports {test_mode test_capture scan_in*}]
+set test_inputs [get_ports {test_mode scan_in*}]
 set_input_delay {*}$scan -max 2000 $test_inputs
 set_input_delay {*}$scan -min 0 $test_inputs
 set_output_delay {*}$scan -max 2000 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
+
+# SHIFT BUDGETS OF THE FUNCTIONAL PORTS
+# Shift mode budgets every port against scan_clk. They are added to the functional budgets here,
+# so that hold repair also sees the scan_clk launches and captures at these ports.
+set functional_inputs [get_ports -filter "direction == input" {in_* bus_* out*_credit ahb_*}]
+set functional_outputs [get_ports -filter "direction == output" {in_credit bus_out_* out*_* ahb_*}]
+set_input_delay {*}$scan -max 2000 -add_delay $functional_inputs
+set_input_delay {*}$scan -min 0 -add_delay $functional_inputs
+set_output_delay {*}$scan -max 2000 -add_delay $functional_outputs
+set_output_delay {*}$scan -min 0 -add_delay $functional_outputs
+
+# CAPTURE TRIGGER
+# In capture mode scan_clk clocks only the hclk domain and the trigger's sample flop, so the
+# capture constraints count the trigger's budget from the hclk domain's mean arrival, about 50 ps
+# ahead of the mean over every register. The flow measures it with the capture mode's clock
+# selection, which is then released.
+set capture_cases [list [get_ports test_mode] 1 [get_ports scan_en] 0 \
+  [get_pins {u_occ_a.u_clk_or/B u_occ_b.u_clk_or/B u_hclk_mux.u_clk0_and/B}] 0]
+foreach {objects value} $capture_cases {
+  set_case_analysis $value $objects
+}
+set capture [at_mean_arrival scan_clk]
+foreach {objects value} $capture_cases {
+  unset_case_analysis $objects
+}
+set_input_delay {*}$capture -max 2000 [get_ports test_capture]
+set_input_delay {*}$capture -min 0 [get_ports test_capture]
 
 # scan_en is bounded as in capture mode, one egress period into the OCCs and every scan enable,
 # which makes the flow build its tree.
