@@ -174,6 +174,9 @@ proc port_buffer {bterm} {
 
 # STITCH
 # SDFH has only QN, so every chain inverts at each stage.
+# Outside test mode each scan output is held low, as the RTL ties it, because the last flop of a
+# chain holds no reset state.
+set test_mode [[$block findBTerm test_mode] getNet]
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set index 0
 foreach {domain members} $stitched {
@@ -194,7 +197,15 @@ foreach {domain members} $stitched {
       odb::dbNet_destroy $tie
     }
   }
-  $input connect $previous
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] scan_out_${index}_mode_gate]
+  set location [$buffer getLocation]
+  $gate setLocation {*}$location
+  $gate setPlacementStatus PLACED
+  set gated [odb::dbNet_create $block scan_out_${index}_gated]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode
+  [$gate findITerm Y] connect $gated
+  $input connect $gated
   puts $report "$index $domain [llength $members] [lmap inst $members { $inst getName }]"
   utl::info FLW 911 "Scan chain $index: $domain, [llength $members] flops"
   incr index
