@@ -85,6 +85,10 @@ for {set k 0} {$k < 8} {incr k} {
 }
 
 # AHB, CLOCKS, RESETS AND TEST
-# These share the middle of the south edge, with the clock pins at its centre below the OCCs.
-set south [ports scan_in* ahb_h* hresetn hclk test_mode scan_en test_capture scan_clk core_clk core_rst_n egr_clk egr_rst_n scan_out*]
+# These share the middle of the south edge. The AHB inputs and outputs flank the clock pins,
+# which stand at its centre under OCC A, to keep the trunks short.
+set ahb_inputs [ports ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready]
+set clocks [ports hresetn hclk test_mode scan_en test_capture scan_clk core_clk egr_clk core_rst_n egr_rst_n]
+set ahb_outputs [ports ahb_hreadyout ahb_hresp ahb_hrdata*]
+set south [concat $ahb_inputs $clocks $ahb_outputs [ports scan_in* scan_out*]]
 spread $south south [expr {0.3 * $die_width}] [expr {0.7 * $die_width}] {M5 M7}

@@ -74,6 +74,39 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK LEAVES
+# A leaf buffer that drives many or spread registers reached 64 ps at TT after routing, against
+# the kit's 60 ps. Each register leaf driver is sized up until the slow-corner slew at its
+# registers, on placement estimates, is at most 45 ps, which leaves room for the routed wires.
+set larger {
+  BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+  ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL  ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL  ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+  ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
+}
+set leaf_nets {}
+foreach pin [all_registers -clock_pins] {
+  dict set leaf_nets [get_full_name [get_nets -of_objects $pin]] 1
+}
+set resized 0
+set worst_leaf 0.0
+dict for {net -} $leaf_nets {
+  set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+  set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set inst [get_cells -of_objects $driver]
+  while {1} {
+    set slew [tcl::mathfunc::max {*}[lmap load $loads { get_property $load slew_max }]]
+    set cell [get_property $inst ref_name]
+    if {$slew <= 45.0 || ![dict exists $larger $cell]} break
+    replace_cell $inst [dict get $larger $cell]
+    incr resized
+  }
+  set worst_leaf [expr {max($worst_leaf, $slew)}]
+}
+puts [format "Clock leaf drivers sized up: %d, worst leaf slew %.1f ps at the slow corner" $resized $worst_leaf]
+
+source $::env(FLOW_DIR)/balance_gates.tcl
+
 # TIMING REPAIR
 # The platform bars the HB delay cells along with every other *xp* cell. Hold repair on the
 # scan chains and the input ports needs tens of ps at the fast corner, where one HB cell gives

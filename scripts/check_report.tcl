@@ -113,6 +113,9 @@ proc check_parasitics {} {
     return [file tail $::env(SPEF)]
   }
   source [check_flow_home]/platforms/asap7/setRC.tcl
+  # The flow builds and repairs the clock tree on M5's wire figures, where the platform's are
+  # twice the routed resistance.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  return "placement estimate"
+  return "placement estimate, clock wires on M5"
 }
