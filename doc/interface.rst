@@ -398,9 +398,11 @@ Clocks         core_clk, egr_clk, hclk and scan_clk run throughout test. hclk is
                hclk mux to hand over in both directions.
 Control edges  ``test_mode``, ``scan_en`` and ``test_capture`` change only within 2 ns after a
                scan_clk rising edge.
-Entry          ``test_mode`` rises while ``scan_en`` is low. The PLL branches close within three
-               PLL cycles. ``scan_en`` then stays low, and no shift or traffic starts, for at
-               least 8 scan_clk cycles, which covers the hclk mux handover.
+Entry          ``test_mode`` rises while ``scan_en`` is low, ``test_capture`` was sampled low at
+               the scan_clk edge before, and no AHB transfer is in progress. The PLL branches
+               close within three PLL cycles. ``scan_en`` then stays low, and no shift or
+               traffic starts, for at least 8 scan_clk cycles, which covers the hclk mux
+               handover.
 Shift          Every chain shifts on exactly the scan_clk rising edges at which ``scan_en`` is
                high, starting with the first edge after ``scan_en`` rises.
 Trigger        With ``scan_en`` low, ``test_capture`` rises after a scan_clk rising edge R0 and
@@ -410,8 +412,10 @@ Bursts         Each OCC gives exactly two consecutive full-width pulses of its P
                follows R1.
 Rearm          ``test_capture`` must be sampled low before the next trigger. A level held high
                gives one burst only.
-Exit           ``test_mode`` falls at least 10 ns after ``scan_en`` fell. PLL pulses resume
-               within three PLL cycles, whole. Traffic waits 8 scan_clk cycles.
+Exit           ``test_mode`` falls at least 10 ns after ``scan_en`` fell, with no AHB transfer
+               in progress. PLL pulses resume within three PLL cycles, whole. Traffic waits 8
+               scan_clk cycles. After a shift every domain is reset across the exit, as
+               given in section Shift and return to function.
 =============  ==================================================================================
 
 One at-speed capture, with the values held at each scan_clk rising edge:
@@ -431,6 +435,68 @@ every edge at which ``scan_en`` is low. The 16 chains run from ``scan_in[i]``
 to ``scan_out[i]``. Each lies in one clock domain, and every flop inverts, so a
 chain's parity is its length mod 2. In ``func`` (``test_mode`` low)
 ``scan_en`` must be low and ``test_capture`` is ignored.
+
+Shift and return to function
+----------------------------
+
+In shift every chain flop takes the output of the flop before it at each
+scan_clk rising edge. The core domain gets scan_clk through OCC A, the egress
+domain through OCC B and the hclk domain through the hclk mux. Every flop of the
+design is in a chain except these, which keep their state through shift:
+
+- the OCC controllers, with their reset synchronizers and the synchronizers of
+  ``test_mode``, ``scan_en`` and the capture level;
+- the hclk mux;
+- the reset synchronizers of the three domains;
+- ``capture_level``, the scan_clk flop that samples ``test_capture``.
+
+=======================  =====================================================================
+Ports                    In shift
+=======================  =====================================================================
+test_mode, scan_en       high
+scan_clk                 moves every chain by one flop at each rising edge
+core_clk, egr_clk, hclk  running, and kept from every flop by the OCCs and the hclk mux
+reset ports              high
+test_capture             gives no burst
+scan_in[i]               next bit of chain i, taken at each scan_clk rising edge
+scan_out[i]              last flop of chain i
+other inputs             no effect
+other outputs            chain data with no meaning, changing only at scan_clk rising edges
+                         (``in_credit``, ``bus_out_*``, ``outK_*``, ``ahb_hreadyout``,
+                         ``ahb_hresp``, ``ahb_hrdata``)
+=======================  =====================================================================
+
+``scan_out`` carries chain data only in shift. In capture it follows the last
+flop of each chain without meaning, and in ``func`` it is held low, as in the
+RTL, by a gate on ``test_mode`` that the stitch adds in front of each output.
+
+A shift leaves each chain flop with the bit shifted into it. The holding FIFO
+and queue macros are written at scan_clk edges wherever the shifted write
+enables are set, so their contents are lost too. The function state of every
+domain (credits, queue pointers, the AHB slave, the registers and the table) is
+therefore undefined after a shift until that domain is reset. A capture works
+on this loaded state, which is its purpose. The flops outside the chains keep
+their state, so the OCCs and the hclk mux need no reset. The ingress sender and
+the output receivers ignore ``in_credit`` and the outputs from the first shift
+edge on, and reset their own credit counts with the resets below.
+
+The domain flops take their reset at a clock edge. In test mode the core and
+egress domains are clocked only by capture bursts, so a reset port asserted in
+test mode without a capture leaves their state as it is. Before function use
+the tester therefore resets every domain across the exit from test mode, with
+``scan_en`` low:
+
+1. Assert ``core_rst_n``, ``egr_rst_n`` and ``hresetn``.
+2. Lower ``test_mode``, at least 10 ns after ``scan_en`` fell.
+3. Hold the three resets low together for at least 64 ns with every clock
+   running, as at power-up, and then release them.
+
+The resets must be low before ``test_mode`` falls. Each reset synchronizer
+holds its last stage low in test mode, so a domain whose reset port is low
+stays in reset across the exit, and no PLL edge acts on its loaded state.
+Resetting the core and egress domains together also clears the state that they
+share. After the release each domain behaves as after power-up, and the first
+transfers follow section Resets.
 
 Where requests meet
 ===================

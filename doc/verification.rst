@@ -154,18 +154,99 @@ Mutant   Change                                            Test that catches it
 With these tests ``signoff run signoff/gotland_lb.toml --only
 lock,design,bench,mutants`` catches 28 of the 30 mutants drawn over all
 modules (93%, bar 85%) and 19 of the 20 in control logic (95%, bar 70%). The
-bench runs took 2.4 s together. Three mutants survive:
+bench runs took 2.3 s together. Three mutants survive. Each changes a port
+only in a case that the test-mode protocol of the Gotland-LB interface
+excludes, so we wrote no test for them:
 
-- 5 inverts ``hresetn`` at the reset of the hclk mux. The mux is then held in
-  reset while ``hresetn`` is high in function mode, where it selects hclk
-  anyway. The only change is at the end of test mode, when the hclk domain
-  goes over to hclk at once instead of through the idle cycles of the
-  handover (and the reverse with ``hresetn`` low). No traffic may start in
-  those cycles (Gotland-LB interface, section Test mode), so no port shows the
-  difference in simulation.
-- 12 and 92 keep the capture controller of OCC A out of reset, or that of OCC B
-  in reset, in function mode. There the PLL branch is open whatever the
-  controller holds, and in test mode the port resets do not act on the OCCs,
-  so the controller's state can differ only in its first cycles after a
-  release or after test mode is entered, before any capture trigger is
-  allowed.
+- 5 inverts ``hresetn`` at the reset of the hclk mux. In function mode the mux
+  is then held in reset while ``hresetn`` is high and runs while it is low,
+  and it selects hclk either way. In test mode the mux ignores its reset, as in
+  the design, so the entry is the same. Only the exit differs, for up to two
+  scan_clk and two hclk falling edges (about 21 ns) after ``test_mode`` falls.
+  With ``hresetn`` high the mutant switches to hclk at once instead of handing
+  over, and with ``hresetn`` low it hands over instead of switching at once.
+  No AHB transfer may be in progress as ``test_mode`` falls and none may start
+  in the 8 scan_clk cycles after it, and with ``hresetn`` low the slave is in
+  reset, so the hclk domain only gets more or fewer idle edges. An access in
+  the first cycle that the protocol allows after the exit finds the same slave
+  state with and without the mutant.
+- 12 takes the port reset away from the capture controller of OCC A, and 92
+  holds the controller of OCC B in reset in function mode. In function mode
+  the PLL branch is open whatever the controller holds, in test mode the port
+  resets do not act on the OCCs, and at the exit both the design and the
+  mutants reset the controller through the synchronizer stage that test mode
+  holds low. Only the controller state at the entry can differ. Out of reset
+  the controller follows the synchronized capture level within three PLL
+  cycles, so the states differ only when that level rises in the last three
+  PLL cycles before ``test_mode`` rises, with ``core_rst_n`` low (12) or
+  ``egr_rst_n`` high (92). The controller that was not held in reset then takes
+  the level as a trigger and the domain gets a different number of PLL pulses
+  after the entry. The level rises there only when ``test_capture`` was sampled
+  high at the scan_clk edge before the entry, which rule Entry excludes. A
+  capture trigger in the first cycle that the protocol allows, with
+  ``test_capture`` rising after the same scan_clk edge as ``test_mode``, is
+  sampled one scan_clk cycle later, when both controllers hold the same state.
+
+Netlist runs
+============
+
+``signoff`` runs every bench run on the synthesized netlist and on the routed
+netlist, from three random starts and from all ones. On the routed netlist of
+run r04, which is scan-stitched, ``+test=test_mode`` failed from every start
+with 50 to 1,016 errors. The first 40 of each run, all that the bench prints,
+were of this kind:
+
+.. code-block:: text
+
+   ERROR at 1742.000 ns: ingress granted 129 credits outstanding, at most 128
+
+The run passed on the RTL and on the synthesized netlist. It checked the
+block again after its shift section, still in test mode and without a reset.
+In the RTL and the synthesized netlist no chain is stitched, so a shift only
+clocks each flop with its function input and the state stays consistent. In
+the routed netlist the twelve shift edges moved chain data through every flop,
+the ingress credit count among them. ``in_credit`` was left high with the core
+clock stopped, and the bench's sender counted it at every core_clk cycle.
+
+The Gotland-LB interface now gives the ports and the state in and after a
+shift (section Test mode, Shift and return to function). The function state
+is undefined after a shift until each domain is reset, and before function use
+the tester resets all three domains across the exit from test mode. The run
+follows it:
+
+- The sender ignores ``in_credit`` from the first shift edge until the core
+  is reset in function mode.
+- After the shift the run asserts ``core_rst_n``, ``egr_rst_n`` and
+  ``hresetn``, lowers ``test_mode``, holds the resets for 100 ns and releases
+  them as at power-up.
+- It then checks the function on every output with the checks of the reset
+  runs: no ``in_credit``, ``bus_out_valid`` or output word in reset, the
+  first ``in_credit`` within 16 cycles, the reset values of the registers and
+  the table, 24 packets through the scoreboard, ``PKT_COUNT`` per output, the
+  watermark and every bus word.
+- It enters test mode again for the seven captures and the AHB cases. All
+  seven captures now check the bus word, where the first capture after the
+  shift used to only load the bus.
+
+Three bench changes came with it. The bench's interconnect holds
+``ahb_hready`` high while ``hresetn`` is low, as section Resets states. A shift
+can load the AHB slave's held state, which ends in reset only with
+``ahb_hready`` high, although the shifts of these runs did not. The cycles in
+reset that time the reset checks are counted only in function mode, because in
+test mode the core and egress domains see no PLL edge outside a capture. A new
+check fails when an AHB output moves in test mode off a scan_clk edge. It
+failed on an RTL copy whose hclk mux was held on hclk.
+
+==========================  =================================  =================================
+Netlist                     Before                             After
+==========================  =================================  =================================
+RTL                         pass                               pass
+Synthesized netlist         pass, 4 of 4 starts                pass, 4 of 4 starts
+Routed netlist of r04       fail, 4 of 4 starts                pass, 4 of 4 starts
+==========================  =================================  =================================
+
+The Before column is from the full sign-off of run r04. The After column is
+from ``signoff run signoff/gotland_lb.toml --only gatesim`` on the files of
+r04, in which all 88 netlist runs (eleven runs from four starts on two
+netlists) passed in 556 s. For the RTL it is from the bench group of the run in
+section Mutants.

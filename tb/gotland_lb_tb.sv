@@ -76,8 +76,8 @@ module gotland_lb_tb;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
 
-  // Single slave on the bus, so the bus ready is its own ready.
-  assign ahb_hready = ahb_hreadyout;
+  // Single slave on the bus, so the bus ready is its own ready. The interconnect holds it high in reset.
+  assign ahb_hready = ahb_hreadyout | !hresetn;
 
   gotland_lb dut (
     .core_clk      (core_clk),
@@ -194,6 +194,7 @@ module gotland_lb_tb;
   int hclk_low = 0;
   int egr_low = 0;
   int egr_high = 0;
+  bit scan_loaded = 1'b0;  // chain data shifted in, no core reset since
 
   // CLOCK GENERATION
   initial begin
@@ -261,6 +262,7 @@ module gotland_lb_tb;
   function automatic void ingress_step();
     if (!core_rst_n) begin
       in_credits = 0;
+      if (!test_mode) scan_loaded = 0;
       if (tx_packet != null && tx_beat > 0) begin
         tx_packet.aborted = 1;
         tx_packet.done = 1;
@@ -270,7 +272,7 @@ module gotland_lb_tb;
       return;
     end
 
-    if (checks_on && in_credit) in_credits++;
+    if (checks_on && in_credit && !scan_loaded) in_credits++;
     if (in_credits > 128) begin
       fail($sformatf("ingress granted %0d credits outstanding, at most 128", in_credits));
       in_credits = 128;
@@ -280,7 +282,7 @@ module gotland_lb_tb;
       tx_packet = tx_queue.pop_front();
       tx_beat = 0;
     end
-    if (tx_packet == null || in_credits == 0) begin
+    if (tx_packet == null || in_credits == 0 || scan_loaded) begin
       ingress_idle();
       return;
     end
@@ -386,9 +388,10 @@ module gotland_lb_tb;
   endfunction
 
   // CORE DOMAIN STEP
+  // In test mode the core domain sees no PLL edge outside a capture, so reset cycles count only in function.
   always @(negedge core_clk) begin
     if (!core_rst_n) begin
-      core_low++;
+      core_low = test_mode ? 0 : core_low + 1;
       core_high = 0;
     end else begin
       core_high++;
@@ -486,7 +489,7 @@ module gotland_lb_tb;
 
   always @(negedge egr_clk) begin
     if (!egr_rst_n) begin
-      egr_low++;
+      egr_low = test_mode ? 0 : egr_low + 1;
       egr_high = 0;
     end else begin
       egr_high++;
@@ -1791,6 +1794,11 @@ module gotland_lb_tb;
     end
   end
 
+  // The hclk domain runs on scan_clk throughout test mode.
+  always @(ahb_hreadyout, ahb_hresp, ahb_hrdata) begin
+    if (tm_watch && !scan_edge_at(now_ps())) fail("AHB output moved in test mode off a scan_clk edge");
+  end
+
   // A held word shows at every negedge, so a new word is one whose data differs from the last.
   always @(negedge egr_clk) begin
     if (tm_feed) begin
@@ -1808,7 +1816,7 @@ module gotland_lb_tb;
     #0.5;
   endtask
 
-  task automatic capture_trigger(input bit exact);
+  task automatic capture_trigger();
     tm_core_edges.delete();
     tm_egr_edges.delete();
     scan_step();
@@ -1824,12 +1832,10 @@ module gotland_lb_tb;
     end else if (tm_core_edges.size() == 2 && tm_core_edges[1] != tm_core_edges[0] + 1) begin
       fail("core capture pulses not on consecutive core_clk edges");
     end
-    if (exact) begin
-      if (tm_core_edges.size() != 2) begin
-        fail($sformatf("bus moved on %0d core_clk edges for one capture trigger, two expected", tm_core_edges.size()));
-      end else if (bus_out_data !== bus_in_ring[8'(tm_core_edges[0])]) begin
-        fail("bus_out_data after a capture is not the word on bus_in at the first capture edge");
-      end
+    if (tm_core_edges.size() != 2) begin
+      fail($sformatf("bus moved on %0d core_clk edges for one capture trigger, two expected", tm_core_edges.size()));
+    end else if (bus_out_data !== bus_in_ring[8'(tm_core_edges[0])]) begin
+      fail("bus_out_data after a capture is not the word on bus_in at the first capture edge");
     end
     if (tm_egr_edges.size() > 2) begin
       fail($sformatf("egress clocked on %0d edges for one capture trigger", tm_egr_edges.size()));
@@ -1877,7 +1883,7 @@ module gotland_lb_tb;
     data = '0;
     fork
       begin
-        for (int i = 0; i < 16 && !done; i++) capture_trigger(1);
+        for (int i = 0; i < 16 && !done; i++) capture_trigger();
       end
       begin
         for (int i = 0; i < 100 && !done; i++) begin
@@ -1892,6 +1898,63 @@ module gotland_lb_tb;
       end
     join
     answered = done;
+  endtask
+
+  // all three resets held across the exit, then released as at power-up
+  task automatic leave_test_mode();
+    core_reset_assert();
+    egr_rst_n = 1'b0;
+    hresetn = 1'b0;
+    for (int k = 0; k < 8; k++) sb.stale_below[k] = sb.sent.size();
+    scan_step();
+    tm_watch = 0;
+    test_mode = 1'b0;
+    set_receivers(64, 500, 1000);
+    rx_on = 1;
+    bus_mode = 1;
+    #100.0;
+    hresetn = 1'b1;
+    #1.3;
+    egr_rst_n = 1'b1;
+    #0.7;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic function_after_shift();
+    int delivered[8];
+    logic [31:0] count;
+    for (int k = 0; k < 8; k++) delivered[k] = sb.packets_out[k];
+    core_reset_settle();
+    reg_expect(CONTROL, 32'h1, 32'hFFFFFFFF, "CONTROL after shift and reset");
+    reg_expect(HASH_SEED, 32'hFFFFFFFF, 32'hFFFFFFFF, "HASH_SEED after shift and reset");
+    reg_expect(MARKER_INTERVAL, 32'h0, 32'hFFFFFFFF, "MARKER_INTERVAL after shift and reset");
+    reg_expect(DROP_COUNT, 32'h0, 32'hFFFFFFFF, "DROP_COUNT after shift and reset");
+    for (int i = 0; i < 8; i++) begin
+      reg_expect(TABLE + 12'(4 * (16 * i + 5)), 32'((16 * i + 5) % 8), 32'h7, "TABLE after shift and reset");
+    end
+    for (int i = 0; i < 24; i++) send(make_packet(flow_for(i % 8, 64 + 8 * i), 64 + 8 * i));
+    wait_drain(20000.0);
+    for (int k = 0; k < 8; k++) begin
+      reg_read(PKT_COUNT + 12'(4 * k), count);
+      if (count != 32'(sb.packets_out[k] - delivered[k])) begin
+        fail($sformatf("PKT_COUNT %0d reads %0d after shift and reset, out%0d delivered %0d", k, count, k,
+                       sb.packets_out[k] - delivered[k]));
+      end
+    end
+    check_watermark();
+    bus_mode = 0;
+    core_cycles(20);
+  endtask
+
+  task automatic enter_test_mode();
+    bus_mode = 3;
+    core_cycles(20);
+    rx_on = 0;
+    out_credit = '0;
+    scan_step();
+    test_mode = 1'b1;
+    repeat (8) scan_step();
+    tm_watch = 1;
   endtask
 
   task automatic test_test_mode();
@@ -1909,22 +1972,15 @@ module gotland_lb_tb;
     wait_sent(5000.0);
     core_cycles(300);
     sb.open_loss_window();
-    bus_mode = 3;
-    core_cycles(20);
 
     // capture without shift
-    rx_on = 0;
-    out_credit = '0;
-    scan_step();
-    test_mode = 1'b1;
-    repeat (8) scan_step();
-    tm_watch = 1;
+    enter_test_mode();
     tm_feed = 1;
     tm_last_valid = out_valid[0];
     tm_last_data = out_data[0];
     out_credit[0] = 1'b1;
     packets_before = sb.packets_out[0];
-    repeat (16) capture_trigger(1);
+    repeat (16) capture_trigger();
     tm_feed = 0;
     if (sb.packets_out[0] == packets_before) fail("no packet left out0 over 16 capture triggers");
 
@@ -1934,6 +1990,7 @@ module gotland_lb_tb;
     scan_step();
     tm_shift_edges.delete();
     tm_egr_shift_edges.delete();
+    scan_loaded = 1;
     scan_en = 1'b1;
     repeat (12) scan_step();
     scan_en = 1'b0;
@@ -1945,9 +2002,11 @@ module gotland_lb_tb;
     end
     repeat (2) scan_step();
 
-    // The shift leaves arbitrary state, so the first capture after it only loads the bus.
-    capture_trigger(0);
-    repeat (6) capture_trigger(1);
+    // Shifted chain data means nothing to the function, so every domain is reset across the exit.
+    leave_test_mode();
+    function_after_shift();
+    enter_test_mode();
+    repeat (7) capture_trigger();
 
     // hresetn in test mode, with a read waiting for a core that gets no clock
     scan_ahb_waiting(CONTROL);
