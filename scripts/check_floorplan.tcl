@@ -263,12 +263,23 @@ verdict "bus in south of ingress, out level" [expr {[tcl::mathfunc::max {*}$bus_
 # SCAN CHAINS
 # A chain is followed from its scan_in port through SI and QN, across repair buffers, to its
 # scan_out port.
+# The scan outputs pass an AND with test_mode.
+proc gated_by_test_mode {inst through} {
+  foreach iterm [$inst getITerms] {
+    if {$iterm eq $through || ![$iterm isInputSignal]} continue
+    if {[source_of [$iterm getNet]] eq "test_mode"} {
+      return 1
+    }
+  }
+  return 0
+}
 proc driven_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master] || ([string match AND2* $master] && [gated_by_test_mode $inst $iterm])} {
       lappend loads {*}[driven_loads [[$inst findITerm Y] getNet]]
     } else {
       lappend loads $iterm

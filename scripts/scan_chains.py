@@ -10,6 +10,7 @@ PIN = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]]+)\s*;", re.M)
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+AND = re.compile(r"^AND2")
 SCAN_FLOP = re.compile(r"^SDF")
 
 
@@ -43,6 +44,8 @@ class Netlist:
                 self.loads[net].append((name, pin))
         for left, right in self.alias.items():
             self.loads[self.net(right)].append(("=" + left, "assign"))
+        self.drivers = {net: name for name, pins in self.pins.items() for pin, net in pins.items() if pin == "Y"}
+        self.ports = set(re.findall(r"^\s*input\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", body, re.M))
 
     def net(self, name):
         name = plain(name)
@@ -75,7 +78,24 @@ class Netlist:
                     output = self.pins[name].get("Y")
                     if output:
                         pending.append((output, inversions + (1 if INVERTER.match(master) else 0)))
+                elif AND.match(master) and pin in ("A", "B") and self.port_behind(self.pins[name].get("B" if pin == "A" else "A")) == "test_mode":
+                    output = self.pins[name].get("Y")
+                    if output:
+                        pending.append((output, inversions))
         return found
+
+    # The port that drives a net through buffers, if any
+    def port_behind(self, net):
+        for _ in range(100):
+            if net is None:
+                return None
+            if net in self.ports:
+                return net
+            driver = self.drivers.get(net)
+            if driver is None or not BUFFER.match(self.master[driver]):
+                return None
+            net = self.pins[driver].get("A")
+        return None
 
 
 def trace(netlist, index):
