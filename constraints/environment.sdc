@@ -1,6 +1,11 @@
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# The hand-off timing views are written with ::timing_view set, so without drivers and loads.
+# write_timing_model would count the driver into every arc, and the load twice into each
+# clock-to-output table, because it still reaches the reduced parasitics. Integration applies its own.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 10 [all_outputs]
+}
 
 # DERATES
 set_timing_derate -early 0.95

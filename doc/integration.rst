@@ -13,21 +13,98 @@ the Gotland-LB interface.
 Hand-off views
 ==============
 
-=============  ================================================================
-View           Content
-=============  ================================================================
-GDS            layout of the block
-LEF            abstract with pins, obstructions and the M7 supply pins
-Liberty        timing model per mode (func, shift, capture), slow and fast corner
-Netlist        final Verilog netlist with the scan chains stitched
-SPEF           extracted parasitics of the final layout
-SDC            ``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc``
-Scan chains    order, clock domain and inversion parity of each chain
-=============  ================================================================
+``make views`` writes the views into ``build/views`` from the final database,
+and ``make views-check`` reads them back. An ECO variant is handed off by
+pointing ``VIEWS_ODB``, ``VIEWS_SPEF`` and ``VIEWS_GDS`` at its results.
 
-None of these views has been built yet, because the flow has only reached
-placement. The queue and holding FIFO macros have a typical Liberty view only,
-so figures that rest on a macro path are estimates.
+===============================  ===================================================
+File                             Content
+===============================  ===================================================
+``gotland_lb.gds``               layout of the block
+``gotland_lb.lef``               abstract: each pin on its own layer and side, M1 to
+                                 M7 blocked over the whole outline, and the M7
+                                 straps as VDD and VSS pins
+``gotland_lb.v``                 final netlist with the scan chains stitched, without
+                                 taps, fillers and decaps
+``gotland_lb_SS.spef`` (FF, TT)  extracted parasitics
+``gotland_lb_func.sdc``          constraints of each mode (also ``shift`` and
+                                 ``capture``)
+``gotland_lb_func_SS.lib``       timing model of each mode at SS, FF and TT
+                                 (``gotland_lb_MODE_CORNER.lib``)
+Scan chains                      order, clock domain and inversion parity of each
+                                 chain
+===============================  ===================================================
+
+The kit has one set of extraction rules, so the three SPEF files hold the same
+parasitics. The corners differ only in their cell libraries: SS at 0.63 V and
+100 C, FF at 0.77 V and 0 C, TT at 0.70 V and 25 C. The register files have a
+typical view only, which every corner uses.
+
+Each SDC is written by ``write_sdc`` after the mode's constraints have been read
+on the final database at SS. It stands alone: every sourced file and variable is
+resolved, and each port budget names the register that the block took as its
+mean clock arrival at SS. It keeps the block's drivers and loads.
+
+Each Liberty file is written by ``write_timing_model`` in an OpenROAD session of
+its own, with one corner loaded, because with several corners the fast view
+takes the slow corner's clock-to-output. Note the following when reading them:
+
+- The ports have no driver and no load. The constraints leave both out when
+  ``::timing_view`` is set, because ``write_timing_model`` would count the
+  driver into every arc and the load twice into the output tables. The chip's
+  own drivers and loads apply.
+- The arcs carry the OCV of sign-off (5%, and 10% on the register files' own
+  delays). ``write_timing_model`` sets the constraints' derates aside, so each
+  session writes its delays as SDF, scales them early and late, and annotates
+  them back. The chip's derates must therefore leave the ``gotland_lb`` cell
+  out.
+- Setup and hold are single values per input. Clock-to-output is a table over
+  the load.
+- Each clock pin carries the block's insertion as clock tree path arcs, so the
+  block must be timed with propagated clocks. With ideal clocks OpenSTA takes
+  the insertion out of the clock-to-output arcs.
+- The clock gates' clock arcs are read without their enable condition, as in
+  sign-off, so the registers behind a gate stay timed in shift mode.
+- Every arc through a register file rests on its typical view and is an
+  estimate.
+
+The read-back compares the LEF with the database (size, pin names, pin sides
+and layers against the floorplan, pin positions, obstructions) and the GDS top
+cell and size with the LEF. For each mode and corner it reads the Liberty file
+in OpenSTA, compares its clock pins with the mode's clocks, and compares one
+input's setup and one output's clock-to-output at 10 fF with the figures of the
+flat block. Those are timed from the netlist, the SPEF and the mode's
+constraints at that corner, without drivers, and must agree within 5 ps or 2%.
+``make views-bad`` shows the read-back failing on an abstract with a pin on the
+wrong side and on a Liberty file without a clock pin.
+
+On run r04 the read-back passed 68 items and failed 3. The probed ports are
+``in_valid`` and ``out0_valid`` in func, ``scan_in[0]`` and ``scan_out[0]`` in
+shift, and ``test_capture`` and ``bus_out_valid`` in capture. None of their
+paths passes a register file. Figures in ps, for the flat block at sign-off and
+for the view:
+
+=======  ======  ============  ===========  ======================  =====================
+Mode     Corner  Setup, block  Setup, view  Clock-to-output, block  Clock-to-output, view
+=======  ======  ============  ===========  ======================  =====================
+func     SS      -50.1         -50.1        491.6                   489.7
+func     FF      -78.1         -78.1        296.5                   295.4
+func     TT      -65.7         -65.7        366.7                   365.3
+shift    SS      -168.8        -233.7       580.2                   578.1
+shift    FF      -101.7        -152.0       353.5                   352.2
+shift    TT      -125.3        -182.0       434.8                   433.3
+capture  SS      -160.9        -160.9       541.6                   537.1
+capture  FF      -131.3        -131.3       322.4                   319.1
+capture  TT      -142.9        -142.9       401.9                   398.3
+=======  ======  ============  ===========  ======================  =====================
+
+The three misses are the shift setup of ``scan_in[0]``. In r04 the scan input
+buffers are named ``scan_in[N]_scan_buffer``, and OpenROAD matches neither the
+SPEF nor the SDF entries of names with brackets. Their nets therefore have no
+parasitics in the views, which are written from the database, while the
+read-back times the netlist, where they match. The view is 50 to 65 ps
+optimistic there. Timed without derates, the block's figures are 12 to 28 ps
+lower, which is the share of the OCV that the views carry.
 
 Clocks
 ======
