@@ -20,9 +20,7 @@ set queue_top [expr {[[dict get $queues 0] yMax] / double($dbu)}]
 
 # BUS BAND
 # Stage 1 is set at the west end of the band along the south, stage 2 at the east end, each in a
-# box sized for its flops. Stage 1 is sized at 35% density and stage 2 at 60%, because the input
-# hold repair puts about 1.6 delay cells per bit in front of stage 1, and at 60% that corner
-# overflowed in global routing. Soft blockages keep the rest of the band, apart from the middle of
+# box sized for its flops at the density that the settings give. Soft blockages keep the rest of the band, apart from the middle of
 # the south edge with its pins, clear of the distribution above it.
 lassign [pin_box "bus_in_*"] - - - bus_top
 set band_top [expr {$bus_top + 1.0}]
@@ -34,8 +32,8 @@ foreach inst [$block getInsts] {
 }
 set twin [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
 set flop_area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu) ** 2}]
-set stage1_width [expr {$stage_flops * $flop_area / 0.35 / ($band_top - $core_bottom)}]
-set stage2_width [expr {$stage_flops * $flop_area / 0.6 / ($band_top - $core_bottom)}]
+set stage1_width [expr {$stage_flops * $flop_area / $::env(BUS_STAGE1_DENSITY) / ($band_top - $core_bottom)}]
+set stage2_width [expr {$stage_flops * $flop_area / $::env(BUS_STAGE2_DENSITY) / ($band_top - $core_bottom)}]
 set west_edge [expr {$core_left + 1.0}]
 set east_edge [expr {$core_right - 1.0}]
 set stage1 [cluster {u_bus.*stage1*} $west_edge $core_bottom [expr {$west_edge + $stage1_width}] $band_top]

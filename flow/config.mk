@@ -54,6 +54,11 @@ export POST_TAPCELL_TCL    = $(PROJECT)/flow/clusters.tcl
 export PDN_TCL             = $(PROJECT)/flow/pdn.tcl
 
 export TARGET_UTILIZATION = 0.48
+
+# Bus stage boxes. Global routing overflowed at the inner edges of both boxes, at stage 1 with
+# 60% (run r03b) and at both with 35% and 60% once repair aimed inside the slew limit (run r05).
+export BUS_STAGE1_DENSITY = 0.30
+export BUS_STAGE2_DENSITY = 0.45
 export INGRESS_STRIP      = 6.0
 export MACRO_CHANNEL      = 10.0
 export MACRO_HALO         = 1.08
@@ -63,6 +68,11 @@ export MACRO_ROWS_HALO_Y  = $(MACRO_HALO)
 # Flops outside the chains: the OCC controllers with the capture-sample flop that feeds them, the
 # hclk mux and the reset synchronizers. A shifted capture sample would trigger a burst after shift.
 export SCAN_EXCLUDE = capture_level* u_occ_a.* u_occ_b.* u_hclk_mux.* u_core_reset.* u_egr_reset.* u_h_reset.*
+
+# GLOBAL ROUTING
+# Up to 60 rip-up rounds. In run r05 the overflow at the bus boxes fell from 103 to 9 over the
+# stock 30 and to 3 over 60, and the boxes were then made less dense.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
