@@ -21,8 +21,7 @@ The last column names the runs that cover each case:
   database.
 - The other scripts are in ``scripts/``.
 
-Entries marked planned need a clock tree or routing, which the flow has not
-reached yet.
+Entries that needed a clock tree or routing name the run that measured them.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +71,7 @@ reached yet.
      - high
      - ``test_capture`` with a 2.0 ns input delay could not meet a 0.8333 ns maximum delay into the PLL domains.
      - ``test_capture`` is sampled by a scan_clk flop at its pin and then synchronized. Resets carry a maximum delay and no input delay. In func and capture ``scan_in`` is held at 0 and ``scan_out`` carries a false path with its reason. The locked port entry was narrowed to those ports.
-     - ``signoff run --early`` and ``flow/check_placed.tcl`` in each mode, sign-off timing in the three modes planned
+     - ``signoff run --early`` and ``flow/check_placed.tcl`` in each mode, and sign-off timing of run r04 in the three modes, where the ``test_capture`` budget held setup and its hold miss (capture, -38.3 ps at FF) was taken into the flow's constraints
    * - R9
      - medium
      - An egress reset in the middle of a 24-word packet let words 18 to 23 out as a six-word packet.
@@ -87,7 +86,7 @@ reached yet.
      - medium
      - With the OCCs at the south pins, 170 ps of OCC and gate cells and about 300 ps of tree exceeded the 420 ps insertion.
      - 100 ps of trunk, 90 ps of OCC and 230 ps of tree, fastest Vt on the clock path, trunk on M5 and M7, each OCC at the centre of its sinks, and a trial tree before routing.
-     - ``clock_tree.tcl`` after clock tree synthesis, each domain, planned
+     - ``clock_tree.tcl`` after clock tree synthesis and on the routed design. Run r04, routed: 402.5 ps in func and 421.6 ps in shift in the core domain, over the budget. With the gated branches balanced (run r05), 387.2 and 408.4 ps after the tree on placement parasitics
    * - R12
      - medium
      - Turned queue macros have north-south M4 supply bars, parallel to M5, so an M5 strap might touch none of them.
@@ -102,7 +101,7 @@ reached yet.
      - medium
      - A 0.8333 ns bound on the Gray pointers, with 80 ps of clock skew at each end, allowed about 920 ps of spread between bits.
      - The Gray bits are bound at 0.6 ns, and an own script checks their spread with clock latency.
-     - ``gray_spread.tcl`` on the routed design, planned
+     - ``gray_spread.tcl`` on the routed design of run r04 with its SPEF: 16 of 16 pointers within one egress period, 142.7 ps of spread at worst
    * - R15
      - medium
      - ``cells`` = 100000 is twice the 50,000 estimate, so the size check passes up to 150,000 synthesized cells.
@@ -127,7 +126,7 @@ reached yet.
      - high
      - An asynchronous reset edge in mid-cycle reached part of a kept pointer's update within its setup window (0x0FF to 0x100), so its Gray copy jumped by many words.
      - Two plain flops follow each reset synchronizer, so assertion too reaches the logic on a clock edge.
-     - ``+test=core_reset`` and ``+test=egr_reset`` at random phases, reset paths in sign-off timing planned
+     - ``+test=core_reset`` and ``+test=egr_reset`` at random phases. Sign-off timing of run r04 times the paths from the synchronizers' plain flops in every mode and corner, and its worst setup path at SS in func mode starts at ``u_egr_reset.delay_stage[1]`` (+23.5 ps)
    * - C5
      - high
      - Receivers granted their credits in the first cycles after ``egr_rst_n`` rose, while the egress was still in reset. The pulses were lost, the receivers waited for words against them, and the outputs stalled for good.
