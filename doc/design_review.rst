@@ -86,7 +86,7 @@ Entries that needed a clock tree or routing name the run that measured them.
      - medium
      - With the OCCs at the south pins, 170 ps of OCC and gate cells and about 300 ps of tree exceeded the 420 ps insertion.
      - 100 ps of trunk, 90 ps of OCC and 230 ps of tree, fastest Vt on the clock path, trunk on M5 and M7, each OCC at the centre of its sinks, and a trial tree before routing.
-     - ``clock_tree.tcl`` after clock tree synthesis and on the routed design. Run r04, routed: 402.5 ps in func and 421.6 ps in shift in the core domain, over the budget. With the gated branches balanced (run r05), 387.2 and 408.4 ps after the tree on placement parasitics
+     - ``clock_tree.tcl`` after clock tree synthesis and on the routed design. Run r04, routed: 402.5 ps in func and 421.6 ps in shift in the core domain, over the budget. With the gated branches balanced (run r06), 387.2 and 408.4 ps after the tree on placement parasitics
    * - R12
      - medium
      - Turned queue macros have north-south M4 supply bars, parallel to M5, so an M5 strap might touch none of them.
