@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 	final-four-state final-occ-sim final-scan-shift final-slvt final-clock-tree final-gray-spread
 
 help:
-	@echo "make model | bench | coverage | synth | floorplan | place | place-check | early | check-floorplan | cts | route | final | final-checks | signoff | selftest | ci"
+	@echo "make model | bench | coverage | synth | floorplan | place | place-check | early | check-floorplan | cts | route | final | eco | final-checks | views | views-check | signoff | selftest | ci"
 
 # MODELS
 # Murphi models of the ordering rules; outside CI. rumur comes from Debian's packages.
@@ -81,37 +81,39 @@ slvt: place
 # FINAL DESIGN
 # The own checks on the routed database, with its extracted SPEF where they time. Each writes its
 # result under build/checks, and final-checks runs them all and then fails if any failed.
-final-four-state: final
+final-four-state: eco
 	scripts/four_state.sh $(FINAL_ODB) $(BUILD)/checks/four_state_final
 
-final-occ-sim: final
+final-occ-sim: eco
 	scripts/occ_sim.sh $(FINAL_ODB) $(BUILD)/checks/occ_final
 
-final-scan-shift: final
+final-scan-shift: eco
 	scripts/scan_shift.sh --order $(FLOW_RESULTS)/scan_chains.txt $(FINAL_ODB) $(BUILD)/checks/scan_shift_final
 
-final-slvt: final
+final-slvt: eco
 	DESIGN=$(FINAL_ODB) OUT=$(BUILD)/checks/slvt_final $(OPENROAD) scripts/slvt_share.tcl
 
-final-clock-tree: final
+final-clock-tree: eco
 	for mode in func capture shift; do \
 	  MODE=$$mode DESIGN=$(FINAL_ODB) SPEF=$(FINAL_SPEF) OUT=$(BUILD)/checks/clock_tree_final \
 	    $(OPENROAD) scripts/clock_tree.tcl || status=1; \
 	done; exit $${status:-0}
 
-final-gray-spread: final
+final-gray-spread: eco
 	DESIGN=$(FINAL_ODB) SPEF=$(FINAL_SPEF) OUT=$(BUILD)/checks/gray_spread_final $(OPENROAD) scripts/gray_spread.tcl
 
 FINAL_CHECKS = final-four-state final-occ-sim final-scan-shift final-slvt final-clock-tree final-gray-spread
 
-final-checks: final
+final-checks: eco
 	$(MAKE) -k $(FINAL_CHECKS) four-state occ-sim check-floorplan
 
-# Everything from a clean checkout: the flow to GDS, the own checks, then the sign-off command.
-# Sign-off runs even when an own check fails, and the target fails if either did.
-signoff: final
+# Everything from a clean checkout: the flow to GDS, the post-route ECO, the own checks, the
+# sign-off command and the hand-off views. Each step runs even when an earlier check fails, and
+# the target fails if any did.
+signoff: eco
 	$(MAKE) final-checks || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j 8 --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) views views-check views-bad || status=1; \
 	exit $${status:-0}
 
 # CI

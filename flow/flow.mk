@@ -14,8 +14,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/gotland_lb/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/gotland_lb/base
 PLACED_ODB   = $(FLOW_RESULTS)/3_place.odb
-FINAL_ODB    = $(FLOW_RESULTS)/6_final.odb
-FINAL_SPEF   = $(FLOW_RESULTS)/6_final.spef
+ROUTED_ODB   = $(FLOW_RESULTS)/6_final.odb
+
+# The post-route ECO writes the database that the checks, the views and sign-off read.
+ECO_RESULTS  = $(FLOW_WORK)/results/asap7/gotland_lb/eco
+FINAL_ODB    = $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF   = $(ECO_RESULTS)/6_final.spef
+FINAL_GDS    = $(ECO_RESULTS)/6_final.gds
 OPENROAD     = openroad -exit -no_init -no_splash -threads 4
 
 # Floorplan and scan targets of the placed design and the flow's settings
@@ -46,3 +51,6 @@ route:
 # Fill, the final report with extraction, the netlist and the merged GDS
 final:
 	$(ORFS) finish
+
+include flow/eco.mk
+include flow/views.mk

@@ -1,10 +1,14 @@
 include = "signoff/gotland_lb.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/orfs/results/asap7/gotland_lb"
+layout = "eco"
+
 [files]
-synth = "build/orfs/results/asap7/gotland_lb/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/gotland_lb/base/6_final.odb"
-gds = "build/orfs/results/asap7/gotland_lb/base/6_final.gds"
+synth = "$flow/base/1_2_yosys.v"
+odb = "$flow/$layout/6_final.odb"
+gds = "$flow/$layout/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,0 +1,104 @@
+source $::env(FLOW_DIR)/eco_load.tcl
+source $::env(FLOW_DIR)/eco_procs.tcl
+
+set block [ord::get_db_block]
+set mode $::env(ECO_MODE)
+
+puts "eco: $mode before repair"
+eco_summary
+
+# Placement of every cell before the edits
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# SETTINGS
+# As in the clock tree step, hold repair may use the HB delay cells, which the platform bars with
+# every other *xp* cell.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*]
+
+remove_fillers
+global_route -start_incremental
+
+# SLEW AND CAPACITANCE
+# The specification's slew limit is Liberty's 320 ps. The flow repaired slew on global-route
+# estimates only, and 87 pins of run r04 ended above it once extracted.
+repair_design -slew_margin 20 -cap_margin 20
+eco_estimate_earlier
+
+# GATED CLOCK LEAVES
+eco_clock_leaves
+eco_estimate_changed $placed_before
+
+# Buffers of the first repair are timed with estimated wires from here on, which can show a few
+# more pins over the limit.
+repair_design -slew_margin 20 -cap_margin 20
+eco_estimate_changed $placed_before
+
+# SETUP
+# The slew repair buffers some egress counter nets that are on the critical path, which cost up
+# to 90 ps of setup in functional mode.
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning
+eco_estimate_changed $placed_before
+
+# HOLD
+# Both corners are loaded, so one pass covers SS and FF, and the typical corner lies between
+# them. The 3 ps margin is for the wires that the router moves: 8 ps sent repair after 1,206
+# endpoints in functional mode alone.
+repair_timing -hold -hold_margin 3 -setup_margin 10 -skip_pin_swap -skip_gate_cloning
+eco_hold_leftovers 3
+eco_estimate_changed $placed_before
+
+# LEGALIZE NEW AND RESIZED CELLS
+# Every other cell is locked, so that legalization moves only what this pass changed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed_before $name]} {
+    continue
+  }
+  if {[lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_route -end_incremental
+
+# CHANGED NETS
+# Nets of every new, resized or moved cell are rerouted later, and their parasitics are
+# estimated by the next pass.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name]
+      && [dict get $placed_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend changed [$net getName]
+    }
+  }
+}
+set changed [lsort -unique [concat $changed $eco_extra_nets]]
+set stream [open $::env(ECO_NETS) a]
+foreach name $changed {
+  puts $stream $name
+}
+close $stream
+puts "eco: $mode changed [llength $changed] nets"
+
+puts "eco: $mode after repair"
+eco_summary
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -scenes WC -fields {slew cap fanout} -digits 1
+
+write_db $::env(ECO_OUTPUT)
