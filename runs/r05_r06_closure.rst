@@ -1,0 +1,78 @@
+=====================================================
+r05 and r06: closure run from synthesis, to routing
+=====================================================
+
+Both runs are the flow of the frozen RTL from a clean synthesis on eight threads, with every cause
+fix of the r04 sign-off that changes synthesis, stitch, tree or settings:
+
+- the AHB slave keeps its RTL state encoding (``SYNTH_ARGS = -noabc -nofsm``);
+- the die and core are fixed settings (``DIE_AREA``, ``CORE_AREA``), held by the floorplan check;
+- the clock, reset and test pins sit at the centre of the south edge, under OCC A;
+- each ``scan_out`` passes an AND with ``test_mode`` at the stitch;
+- repair aims 20% inside the slew and capacitance limits and buffers nets at 100 um;
+- the flow SDC budgets every port against scan_clk as shift mode does, and counts
+  ``test_capture`` from the capture mode's reference register;
+- after the tree, the register leaf drivers are sized and the gated branches balanced
+  (``flow/balance_gates.tcl``, runs/r05_tree_trials.rst).
+
+r05 (commit 1d47594) and r06 (commit 0d2650d) differ only in the density of the bus stage boxes:
+35% and 60% in r05, 30% and 45% in r06. r06 took r05's synthesis.
+
+Placement and tree
+==================
+
+=============================================  ===================  ===================
+Item                                           r05                  r06
+=============================================  ===================  ===================
+Utilization at the floorplan                   48.6%                48.6%
+Repair at placement, 20% margins               4,227 buffers        4,287 buffers
+Long wires buffered at 100 um                  46 nets, 70 buffers  44 nets, 65 buffers
+Clock leaf drivers sized                       10                   3
+Gates from the ungated mean, before / after    -39.4..+48.2 /       -28.6..+50.7 /
+balancing (core, ps)                           -11.7..+22.0         -10.9..+18.5
+Hold buffers after the tree                    4,371                3,952
+=============================================  ===================  ===================
+
+``scripts/clock_tree.tcl`` after the tree, slow corner, placement parasitics with M5 clock wires
+(insertion and skew, ps):
+
+==========  =====================  =====================  =====================
+Domain      r05 func               r06 func               r06 shift
+==========  =====================  =====================  =====================
+core        394.3, 48.6            387.2, 41.4            408.4, 41.4
+egress      421.8, 61.9            399.8, 46.8            383.3, 46.8
+register    219.2, 20.3 (hclk)     217.6, 19.1 (hclk)     268.9, 19.1
+==========  =====================  =====================  =====================
+
+r05's latest egress sink was the clock pin of queue 5's register file, on its own buffer. The same
+check read r04's tree 22 ps above its routed figure, so the r05 tree was not stopped for it.
+
+Global routing
+==============
+
+r05 overflowed at the inner edges of the two bus stage boxes. With the stock 30 rip-up rounds::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   M4              747806        263953           35.30%             1 /  0 / 14
+   Total          4177709       1261111           30.19%             3 /  3 / 21
+
+The overflow fell from 103 to 9 over those rounds (5 to 30). With 60 rounds it reached 3, at
+x = 19 um (stage 1) and x = 246 um (stage 2), and a second round with the stage 2 clock's
+non-default rule dropped (GRT-0273) still ended in GRT-0116. The cells in the two boxes were the
+same in number as in r04 (2,678 and 1,862 below the band top, against 2,670 and 1,833), so the
+margin that r04 had there was small. r06 made the boxes wider (23.4 and 15.6 um, from 20.1 and
+11.7) and routed with no overflow::
+
+   M4              747806        249190           33.32%             0 /  0 /  0
+   Total          4178005       1234047           29.54%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 869989 um
+
+Repair on global-route parasitics in r06, both corners loaded: 68 buffers in 33 nets for slew, 24
+setup endpoints worked on (the repair table ends at g_queue[0].u_queue.side_line[6] with a negative
+total that it did not reduce further), and 486 hold endpoints repaired with 524 buffers::
+
+   [INFO RSZ-0094] Found 24 endpoints with setup violations.
+   [INFO RSZ-0046] Found 486 endpoints with hold violations.
+       final |       0 |     524 |            0 |    +0.2% |   5.000 |   0.000 | u_distributor.desc_ts[1381]$_DFF_P_/SI
+
+Detailed routing of r06 started at once, on eight threads.
