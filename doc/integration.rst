@@ -110,11 +110,23 @@ Clocks
 ======
 
 - core_clk (chip PLL), egr_clk (fabric PLL), hclk (fabric) and scan_clk (test
-  controller) are asynchronous to each other. Their pins are on the south
-  edge, east of its centre.
+  controller) are asynchronous to each other. Their pins are at the centre of
+  the south edge, under OCC A, between the AHB inputs and outputs.
 - Insertion from each clock pin to every sink is budgeted at 420 ps, so that
-  the chip tree can balance the block with the merge block and the fabric. The
-  measured figure comes with the block's clock tree.
+  the chip tree can balance the block with the merge block and the fabric.
+
+Insertion and skew at SS, late derate, from ``scripts/clock_tree.tcl`` (ps). The
+routed figures are run r04's, with its SPEF. Run r06's are from after the tree
+on placement parasitics, which read r04's tree 22 ps above its routed figure.
+The sign-off figures of the handed-off database replace both.
+
+========  =============  =============  ==============  =============
+Domain    r04 func       r04 shift      r06 func        r06 shift
+========  =============  =============  ==============  =============
+core      402.5, 80.1    421.6, 80.1    387.2, 41.4     408.4, 41.4
+egress    377.9, 59.0    376.9, 59.0    399.8, 46.8     383.3, 46.8
+register  251.6, 25.9    299.3, 25.9    217.6, 19.1     268.9, 19.1
+========  =============  =============  ==============  =============
 - scan_clk may be stopped in func, as the func constraints assume. In test all
   four clocks run.
 
@@ -157,9 +169,52 @@ Neighbours
 - The AHB interconnect drives ``ahb_hready`` high while ``hresetn`` is low, and
   the masters drive ``htrans`` IDLE in that time.
 
+OCC protocol at the pins
+========================
+
+The tester drives test through ``test_mode``, ``scan_en``, ``test_capture`` and
+``scan_clk``, and keeps core_clk, egr_clk and hclk running. The rules are those
+of the Gotland-LB interface, section Test mode. In order:
+
+1. Entry. With ``scan_en`` low, ``test_capture`` low and no AHB transfer in
+   progress, ``test_mode`` rises within 2 ns after a scan_clk rising edge. Each
+   OCC closes its PLL branch within three PLL cycles. The tester leaves 8
+   scan_clk cycles before the first shift, for the hclk mux to hand the hclk
+   domain over to scan_clk, where it stays for all of test mode.
+2. Shift. ``scan_en`` rises within 2 ns after a scan_clk rising edge. Every
+   chain shifts on each scan_clk rising edge at which ``scan_en`` is high, so
+   scan_clk's own period (10 ns in the constraints) paces the load and unload.
+3. Capture. ``scan_en`` falls, and at least one scan_clk edge later
+   ``test_capture`` rises within 2 ns after edge R0, so that it is set up for
+   R1, one scan_clk period later. Each OCC then gives exactly two full-width
+   pulses of its PLL clock, which end within 5.5 ns of R1, while the hclk
+   domain captures on scan_clk. ``scan_en`` stays low until after R2.
+   ``test_capture`` must be sampled low again before the next trigger.
+4. Exit. ``test_mode`` falls at least 10 ns after ``scan_en`` fell, with the
+   three resets asserted after a shift (interface, section Shift and return to
+   function). PLL pulses resume within three PLL cycles, whole, and traffic
+   waits 8 scan_clk cycles.
+
+``scripts/occ_sim.sh`` simulates both OCCs on a netlist with every clock
+running and the tester following these steps. On run r04's routed netlist it
+passed 18 of 18 items: every PLL pulse whole in function mode (100 of core_clk
+and 119 of egr_clk in 100 ns, before entry and again after exit), the PLL
+branches closed 2.4 ns (OCC A) and 1.3 ns (OCC B) after ``test_mode`` rose, 144
+scan_clk pulses and no PLL pulse in 6 shifts, and in each of 4 captures two
+pulses per OCC, 0.500 ns high with 0.500 ns between on core_clk and 0.417 ns
+on egr_clk, with 596 and 684 pulses whole and known over the run. The run on
+the handed-off netlist replaces these figures.
+
 Power
 =====
 
-The block's static IR drop is held to 3% per rail from its M7 supply
-pins, with 3 mW per macro. The chip grid's drop to those pins adds to the
-block's, so it must fit within the chip level's share of the limit.
+On the workload of the testbench (``+test=workload``, 19.4 us in func mode at
+TT) sign-off gave 129.8 mW: 89.6 mW in the register files, by their typical
+view and 3 mW each (an estimate), 17.7 mW in the clock tree, 15.8 mW in the
+other sequential cells and 6.7 mW in combinational cells, 1.6 mW of it leakage.
+The static drop was 1.08% on VSS and 1.07% on VDD, fed from the M7 supply
+pins. Both figures are from a copy of run r04 whose scan buffers were renamed,
+and the drop rests on the register files' estimated power. The block's drop is
+held to 3% per rail from its M7 supply pins. The chip grid's drop to those pins
+adds to the block's, so it must fit within the chip level's share of the
+limit.
