@@ -28,7 +28,6 @@ source constraints/ports.sdc
 source constraints/crossings.sdc
 
 # SCAN OUTPUTS
+# With test_mode low the stitch's gate holds every scan_out low, so no path reaches them here.
 set_output_delay {*}$core -max 2000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
-# scan_out carries the last bit of each chain, which is read only in shift mode.
-set_false_path -to [get_ports scan_out*]
