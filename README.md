@@ -16,8 +16,9 @@ RTL freeze). Run r04 (flow of commit c65ad0b, runs/r04_routed.rst) took the froz
 database and GDS, and its full `signoff run` met setup in every mode and corner and passed DRC,
 LVS, routing, equivalence, the bench, coverage and mutants, but ended SIGNOFF FAIL on hold, slew,
 clock-leaf slew, the scan buffer names, the test-mode bench run and the RTL comparison. Each of
-those has since been fixed at its cause in the flow, the constraints, the stitch, the tree or the
-bench, and a post-route ECO stage now repairs what routing leaves. The closure run r06 (flow of
+those now has a fix at its cause in the flow, the constraints, the stitch, the tree or the bench,
+shown where a run before routing can show it (the table names the run), and a post-route ECO stage
+repairs what routing leaves. The closure run r06 (flow of
 commit 0d2650d) routed globally with no overflow and was in detailed routing when these figures
 were written; neither its ECO nor its sign-off has run yet, so the open items stay in
 `signoff/pending` with their r04 figures and what has been measured since.
