@@ -76,3 +76,8 @@ total that it did not reduce further), and 486 hold endpoints repaired with 524 
        final |       0 |     524 |            0 |    +0.2% |   5.000 |   0.000 | u_distributor.desc_ts[1381]$_DFF_P_/SI
 
 Detailed routing of r06 started at once, on eight threads.
+
+``r06_global_route.png`` shows r06 after global routing (``scripts/layout_image.tcl`` on
+``5_1_grt.odb``): the queue macros under the north pins, the holding FIFO at the west, and the bus
+band along the south with its soft blockages between the two stage boxes and the pins in the
+middle.
