@@ -105,9 +105,13 @@ proc eco_split_leaf {net} {
   }
   lassign [lindex [lsort -real -index 0 $distances] end] distance x y group
 
-  set name [$net getName]_split
-  set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split]
+  # Each mode's pass may split a leaf again, so the names carry the mode.
+  set name [$net getName]_split_$::env(ECO_MODE)
+  set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split_$::env(ECO_MODE)]
   set split_net [odb::dbNet_create $block $name]
+  if {$copy eq "NULL" || $split_net eq "NULL"} {
+    error "eco: leaf [$net getName] was split already in this pass"
+  }
   $split_net setSigType CLOCK
   [$copy findITerm A] connect $parent
   [$copy findITerm Y] connect $split_net

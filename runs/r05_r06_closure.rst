@@ -81,3 +81,53 @@ Detailed routing of r06 started at once, on eight threads.
 ``5_1_grt.odb``): the queue macros under the north pins, the holding FIFO at the west, and the bus
 band along the south with its soft blockages between the two stage boxes and the pins in the
 middle.
+
+Detailed routing and the routed database (r06)
+==============================================
+
+Detailed routing took 2 hours 8 minutes and ended with no violation (27,739 after the first
+iteration, 4,197, 2,809, 110, then 0). Fill, extraction and GDS followed, 2 hours 52 minutes from
+the floorplan in all. 83,305 placed standard cells, SLVT 11.81% (9,839).
+
+Sign-off on the routed database before the ECO stage (``signoff run --only
+slack,clocks,electrical,parasitics,routing -D layout=base``):
+
+====================================  ===================================  ===================================
+Check                                 r04                                  r06
+====================================  ===================================  ===================================
+Hold, func FF                         -10.8 ps, 4 endpoints                -0.7 ps, 2 endpoints
+Hold, capture FF                      -38.3 ps                             -0.7 ps, 2 endpoints
+Hold, shift FF                        -66.0 ps (-79.2 at SS)               -1.7 ps, 18 endpoints (in_ts)
+Output hold, shift FF                 -8.3 ps, 22 ahb_hrdata               met
+Slew                                  87 pins over 320 ps at SS            none over
+Parasitics                            32 nets without full parasitics      complete
+Routing                               pass                                 pass
+====================================  ===================================  ===================================
+
+The remaining hold misses are the short paths ``u_marker.mk_tag[23]`` into
+``g_queue[2].u_queue.marker_cross_tag[5]`` and the ``in_ts`` ports into ``u_ingress.beat_ts``, for
+the ECO stage.
+
+Own checks on the routed netlist and SPEF:
+
+============================================  =============================================
+``scripts/four_state.sh``                     45 passed, 0 failed (``scan_out`` known)
+``scripts/scan_shift.sh``                     33 passed, 0 failed (16 chains)
+``scripts/occ_sim.sh``                        18 passed, 0 failed
+``scripts/gray_spread.tcl``                   16 passed, 0 failed, 219.7 ps at worst
+``scripts/slvt_share.tcl``                    11.81%
+``scripts/clock_tree.tcl``, core              func 415.9 ps, shift 431.5 ps, skew 88.7 ps
+``scripts/clock_tree.tcl``, egress            func 383.0 ps, shift 374.7 ps, skew 62.2 ps
+``scripts/clock_tree.tcl``, register          func 218.5 ps, shift 258.0 ps, skew 21.7 ps
+============================================  =============================================
+
+The tree is worse routed than r04's, not better. The placement estimate after the tree had read
+41.4 ps of core skew. The two latest groups are the ``marker_cross_tag`` registers of queues 1 and
+0 (gates _111506_ and _111512_, 73 registers each), at +57.4 and +48.6 ps from the ungated mean of
+340.5 ps, and every register of both groups sits behind delay buffers that ``balance_gates.tcl``
+added from the placement estimate. The ungated registers span 327.3 to 358.4 ps, and the next
+gated groups are +23 to +27 ps late, so without those two the core sinks span 327 to 376 ps. The
+balancing must therefore be judged on routed parasitics: the next step is to take those buffers
+out again in the ECO stage, where the extracted parasitics are read, and to balance there.
+
+``r06_routed.png`` shows the routed and filled block.
