@@ -9,19 +9,18 @@ block in two register stages. The block is one flat level, `gotland_lb`, in ASAP
 `fakeregfile_128x64` macros, built with OpenROAD-flow-scripts and our own Tcl hooks, to be signed off
 in the modes `func`, `shift` and `capture`.
 
-![Routed design, run r04](runs/r04_routed_small.png)
+![Routed design, run r06](runs/r06_routed_small.png)
 
 The design is **not signed off**. RTL freeze is declared at commit 4e368bc (doc/plan.rst, section
-RTL freeze). Run r04 (flow of commit c65ad0b, runs/r04_routed.rst) took the frozen RTL to a routed
-database and GDS, and its full `signoff run` met setup in every mode and corner and passed DRC,
-LVS, routing, equivalence, the bench, coverage and mutants, but ended SIGNOFF FAIL on hold, slew,
-clock-leaf slew, the scan buffer names, the test-mode bench run and the RTL comparison. Each of
-those now has a fix at its cause in the flow, the constraints, the stitch, the tree or the bench,
-shown where a run before routing can show it (the table names the run), and a post-route ECO stage
-repairs what routing leaves. The closure run r06 (flow of
-commit 0d2650d) routed globally with no overflow and was in detailed routing when these figures
-were written; neither its ECO nor its sign-off has run yet, so the open items stay in
-`signoff/pending` with their r04 figures and what has been measured since.
+RTL freeze). Run r04 (flow of commit c65ad0b) was the first routed database; its full `signoff run`
+ended SIGNOFF FAIL on hold, slew, clock-leaf slew, the scan buffer names, the test-mode bench run
+and the RTL comparison. Each now has a fix at its cause in the flow, the constraints, the stitch,
+the tree or the bench. Run r06 (flow of commit 0d2650d, runs/r05_r06_closure.rst) took the frozen
+RTL again to a routed database and GDS with no router violation. Before any ECO its sign-off checks
+pass slew, parasitics, routing and output hold, and miss hold by at most 1.7 ps, and the own checks
+pass, but core skew (88.7 ps) and shift-mode core insertion (431.5 ps) are over their targets. The
+post-route ECO stage (`make eco`) has not yet been rerouted and signed off on any database, and no
+full `signoff run` has been made on r06, so every open item stays in `signoff/pending`.
 
 ## Targets and results
 
@@ -36,31 +35,29 @@ were written; neither its ECO nor its sign-off has run yet, so the open items st
 | Mutants caught, all modules | >= 85% of 30 | 93% (28 of 30) | signoff mutants |
 | Mutants caught, control logic | >= 70% of 20 | 95% (19 of 20) | signoff mutants |
 | Bench on the routed, stitched netlist | every run passes | 88 of 88 netlist runs (test_mode fixed) | signoff gatesim on r04's files |
-| Setup, func, SS / TT / FF | >= 0 | +23.5 / +206.4 / +253.9 ps | r04, signoff slack |
-| Setup, capture, SS / TT / FF | >= 0 | +23.7 / +206.4 / +253.9 ps | r04, signoff slack |
-| Setup, shift, SS / TT / FF | >= 0 | +27.4 / +271.7 / +392.7 ps | r04, signoff slack |
-| Hold, func, SS / TT / FF | >= 0 | +11.3 / +4.1 / -10.8 ps (open) | r04, signoff slack |
-| Hold, capture, SS / TT / FF | >= 0 | -21.5 / -30.5 / -38.3 ps (open) | r04, signoff slack |
-| Hold, shift, SS / TT / FF | >= 0 | -79.2 / -70.8 / -66.0 ps (open) | r04, signoff slack |
+| Setup, func, SS / TT / FF | >= 0 | +23.5 / +203.1 / +253.9 ps | r06 before the ECO, signoff slack |
+| Setup, capture, SS / TT / FF | >= 0 | +23.5 / +203.1 / +253.9 ps | r06 before the ECO, signoff slack |
+| Setup, shift, SS / TT / FF | >= 0 | +34.0 / +264.4 / +396.4 ps | r06 before the ECO, signoff slack |
+| Hold, func / capture / shift, worst at FF | >= 0 | -0.7 / -0.7 / -1.7 ps (open; r04: -10.8 / -38.3 / -66.0) | r06 before the ECO, signoff slack |
 | Hold after the ECO's repair passes, before reroute | >= 0 | +3.1 ps at FF in every mode | ECO trial on r04 (runs/eco_r04_trial.rst) |
-| Slew | Liberty's and the SDC's | 87 pins over 320 ps at SS (open); none after the ECO's passes, before reroute | r04, signoff electrical; ECO trial |
+| Slew | Liberty's and the SDC's | none over 320 ps (r04: 87 pins) | r06, signoff electrical |
 | Clock-pin slew at TT | <= 60 ps | 63.8 ps on 20 pins of one leaf (open) | r04, signoff clocks |
-| Insertion delay, core, func / shift | <= 420 ps | 402.5 / 421.6 ps routed (r04, open); 387.2 / 408.4 ps after the tree (r06, placement parasitics) | scripts/clock_tree.tcl |
-| Insertion delay, egress and register | <= 420 ps | egress 377.9, register 251.6 ps routed (r04); 399.8 and 217.6 ps after the tree (r06) | scripts/clock_tree.tcl |
-| Skew per domain | <= 80 ps | core 80.1 ps routed (r04, open); core 41.4, egress 46.8, register 19.1 ps after the tree (r06) | scripts/clock_tree.tcl |
+| Insertion delay, core, func / shift | <= 420 ps | 415.9 / 431.5 ps (open; r04: 402.5 / 421.6) | r06, scripts/clock_tree.tcl, SPEF |
+| Insertion delay, egress and register | <= 420 ps | egress 383.0, register 258.0 ps at worst | r06, scripts/clock_tree.tcl, SPEF |
+| Skew per domain | <= 80 ps | core 88.7 ps (open; r04: 80.1), egress 62.2, register 21.7 ps | r06, scripts/clock_tree.tcl, SPEF |
 | RTL comparison of the netlist | every register matches | 81 registers differed (r04); all match on r06's tree database | signoff rtl |
 | Power on the workload | reported | 129.8 mW at TT, 89.6 mW of it the register files (estimate) | signoff power, copy of r04 with the scan buffers renamed |
 | Static IR drop per rail | <= 3% | 1.08% VSS, 1.07% VDD (estimate, register files at 3 mW) | signoff ir, same copy of r04 |
-| SLVT share | <= 32% of cells | 12.35% (10,108 of 81,873) | r04, scripts/slvt_share.tcl |
-| Router violations, DRC, LVS | 0; no error beyond a stock block's | 0; DRC passes (65 of 325 windows sampled); LVS passes | r04, signoff routing, drc, lvs |
-| Global-route overflow | 0 | 0 (869,989 um of wire) | r06 |
+| SLVT share | <= 32% of cells | 11.81% (9,839 of 83,305) | r06, scripts/slvt_share.tcl |
+| Router violations, DRC, LVS | 0; no error beyond a stock block's | 0 and routing passes (r06); DRC (65 of 325 windows sampled) and LVS pass on r04, not run on r06 | signoff routing, drc, lvs |
+| Global-route overflow | 0 | 0 (869,989 um of wire) | r06 (r05 overflowed, runs/r05_r06_closure.rst) |
 | Utilization at the floorplan | 48% | 48.6% (flops at SDFH area) | r06, scripts/check_floorplan.tcl |
 | Die area | <= 31,000 um2 | 30,999.0 um2, 249.048 x 124.470 um, frozen in the settings | scripts/check_floorplan.tcl |
-| Placed cells | about 50,000 planned | 81,873 (+4,984 taps), 67,672 synthesized | r04 |
-| Scan chains | 16, one domain each | 16 (12 core, 3 egress, 1 hclk), shift simulated through all | scripts/scan_shift.sh, r04 routed and r05 placed |
-| OCC pulses | exactly 2 per trigger, none under scan_en, none cut | 18 of 18 on the synthesized and on the routed netlist | r04, scripts/occ_sim.sh |
-| No control output unknown after reset | four-state | 45 of 45 on r05's placed netlist (scan_out held low outside test mode); 44 of 45 on r04's routed one | scripts/four_state.sh |
-| Gray pointer bit-to-bit spread | <= one egress period | 142.7 ps worst | r04, scripts/gray_spread.tcl, SPEF |
+| Placed cells | about 50,000 planned | 83,305 standard cells placed | r06 |
+| Scan chains | 16, one domain each | 16 (12 core, 3 egress, 1 hclk), shift simulated through all | r06, scripts/scan_shift.sh on the routed netlist |
+| OCC pulses | exactly 2 per trigger, none under scan_en, none cut | 18 of 18 | r06, scripts/occ_sim.sh on the routed netlist |
+| No control output unknown after reset | four-state | 45 of 45 (scan_out held low outside test mode) | r06, scripts/four_state.sh on the routed netlist |
+| Gray pointer bit-to-bit spread | <= one egress period | 219.7 ps worst | r06, scripts/gray_spread.tcl, SPEF |
 | Ordering rules, Murphi | no error | 7 checked runs pass; every broken variant caught | make model |
 
 Figures that rest on a macro path use the macro's typical-only view with a 10% derate and are
@@ -88,14 +85,18 @@ Since r04, and each shown by its own run or check:
 
 Open, each listed in `signoff/pending`:
 
-- hold, output hold, slew and clock-leaf slew, until a routed run has been through the ECO stage and
-  sign-off (the ECO's reroute has not yet finished on any database: runs/eco_r04_trial.rst);
-- parasitics, power and IR drop, until a routed run with the new scan buffer names is signed off;
-- core skew and shift-mode core insertion, until measured on a routed run;
-- `scan_out` in the four-state check, until run on a routed netlist;
-- the run record (runs/signoff.csv);
-- the release views, which are built from the signed-off database;
+- hold, by 0.7 to 1.7 ps at FF on r06 (20 endpoints), and clock-pin slew at TT, until a routed run
+  has been through the ECO stage and sign-off (the ECO's reroute has not yet finished on any
+  database: runs/eco_r04_trial.rst);
+- core skew (88.7 ps) and shift-mode core insertion (431.5 ps) on r06, where the gated-branch
+  balancing over-delayed two groups on placement estimates; it must be redone on routed
+  parasitics;
+- power and IR drop, measured only on a renamed copy of r04 (129.8 mW, 1.08%);
+- the run record (runs/signoff.csv) and the release views, which need a full sign-off run;
 - three mutants that no test within the interface's protocol can catch (doc/verification.rst).
+
+Closed on r06 and dropped from `signoff/pending`: output hold, slew, parasitics, the RTL comparison,
+the test-mode bench run and `scan_out` in the four-state check.
 
 ## Tools
 
