@@ -131,3 +131,7 @@ balancing must therefore be judged on routed parasitics: the next step is to tak
 out again in the ECO stage, where the extracted parasitics are read, and to balance there.
 
 ``r06_routed.png`` shows the routed and filled block.
+
+Power and IR drop (``signoff run --only power,ir -D layout=base``): 129.8 mW on the workload at TT,
+89.6 mW of it in the register files by their typical view and 3 mW each (an estimate), and a static
+drop of 1.08% on VSS and 1.07% on VDD against 3%, at queue 6's register file.

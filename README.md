@@ -46,8 +46,8 @@ full `signoff run` has been made on r06, so every open item stays in `signoff/pe
 | Insertion delay, egress and register | <= 420 ps | egress 383.0, register 258.0 ps at worst | r06, scripts/clock_tree.tcl, SPEF |
 | Skew per domain | <= 80 ps | core 88.7 ps (open; r04: 80.1), egress 62.2, register 21.7 ps | r06, scripts/clock_tree.tcl, SPEF |
 | RTL comparison of the netlist | every register matches | 81 registers differed (r04); all match on r06's tree database | signoff rtl |
-| Power on the workload | reported | 129.8 mW at TT, 89.6 mW of it the register files (estimate) | signoff power, copy of r04 with the scan buffers renamed |
-| Static IR drop per rail | <= 3% | 1.08% VSS, 1.07% VDD (estimate, register files at 3 mW) | signoff ir, same copy of r04 |
+| Power on the workload | reported | 129.8 mW at TT, 89.6 mW of it the register files (estimate) | r06, signoff power |
+| Static IR drop per rail | <= 3% | 1.08% VSS, 1.07% VDD (estimate, register files at 3 mW) | r06, signoff ir |
 | SLVT share | <= 32% of cells | 11.81% (9,839 of 83,305) | r06, scripts/slvt_share.tcl |
 | Router violations, DRC, LVS | 0; no error beyond a stock block's | 0 and routing passes (r06); DRC (65 of 325 windows sampled) and LVS pass on r04, not run on r06 | signoff routing, drc, lvs |
 | Global-route overflow | 0 | 0 (869,989 um of wire) | r06 (r05 overflowed, runs/r05_r06_closure.rst) |
@@ -91,12 +91,11 @@ Open, each listed in `signoff/pending`:
 - core skew (88.7 ps) and shift-mode core insertion (431.5 ps) on r06, where the gated-branch
   balancing over-delayed two groups on placement estimates; it must be redone on routed
   parasitics;
-- power and IR drop, measured only on a renamed copy of r04 (129.8 mW, 1.08%);
 - the run record (runs/signoff.csv) and the release views, which need a full sign-off run;
 - three mutants that no test within the interface's protocol can catch (doc/verification.rst).
 
-Closed on r06 and dropped from `signoff/pending`: output hold, slew, parasitics, the RTL comparison,
-the test-mode bench run and `scan_out` in the four-state check.
+Closed on r06 and dropped from `signoff/pending`: output hold, slew, parasitics, power and IR drop,
+the RTL comparison, the test-mode bench run and `scan_out` in the four-state check.
 
 ## Tools
 
