@@ -213,8 +213,8 @@ TT) sign-off gave 129.8 mW: 89.6 mW in the register files, by their typical
 view and 3 mW each (an estimate), 17.7 mW in the clock tree, 15.8 mW in the
 other sequential cells and 6.7 mW in combinational cells, 1.6 mW of it leakage.
 The static drop was 1.08% on VSS and 1.07% on VDD, fed from the M7 supply
-pins. Both figures are from a copy of run r04 whose scan buffers were renamed,
-and the drop rests on the register files' estimated power. The block's drop is
+pins. Both figures are from run r06's routed database before the ECO stage, and
+the drop rests on the register files' estimated power. The block's drop is
 held to 3% per rail from its M7 supply pins. The chip grid's drop to those pins
 adds to the block's, so it must fit within the chip level's share of the
 limit.
