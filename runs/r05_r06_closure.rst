@@ -135,3 +135,27 @@ out again in the ECO stage, where the extracted parasitics are read, and to bala
 Power and IR drop (``signoff run --only power,ir -D layout=base``): 129.8 mW on the workload at TT,
 89.6 mW of it in the register files by their typical view and 3 mW each (an estimate), and a static
 drop of 1.08% on VSS and 1.07% on VDD against 3%, at queue 6's register file.
+
+ECO repair passes on r06
+========================
+
+``make eco``'s three repair passes ran on r06's routed database (four threads, about 15 minutes).
+Its reroute was not started in this session. Flow corners, r06's SPEF for unchanged nets and
+placement estimates for changed ones (ps):
+
+=======  ======================  ==============  ======================  ==============
+Mode     Before: WC setup, hold  Before: BC hold  After: WC setup, hold   After: BC hold
+=======  ======================  ==============  ======================  ==============
+func     +23.5, +7.9             -0.7            +23.5, +13.9            +3.0
+capture  +23.5, +13.6            -8.8            +23.5, +13.9            +3.0
+shift    +34.0, +13.9            -5.4            +34.0, +13.9            +3.0
+=======  ======================  ==============  ======================  ==============
+
+Capture and shift start below sign-off's figures because each pass also times the nets that the
+passes before it changed, on placement estimates. No pin was over the slew limit. The clock-pin
+slew was not mended: the worst register clock pin stood at 82.2 ps at WC before the passes and at
+78.4 ps after them (``g_queue[0].u_queue.marker_cross_w[7]``), although the passes split ten
+leaves of 7 to 16 registers behind the marker crossing gates of queues 0 to 2. Halving the load
+of a BUFx12f leaf left its slew within 1 ps, so the slew of these leaves comes from their wires,
+not their fanout. The first run of the passes stopped in capture on a split that the func pass had
+already made under the same name; the split now carries the mode in its name.
