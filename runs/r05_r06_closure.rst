@@ -159,3 +159,7 @@ leaves of 7 to 16 registers behind the marker crossing gates of queues 0 to 2. H
 of a BUFx12f leaf left its slew within 1 ps, so the slew of these leaves comes from their wires,
 not their fanout. The first run of the passes stopped in capture on a split that the func pass had
 already made under the same name; the split now carries the mode in its name.
+
+The sign-off clocks check on r06 before the ECO (2,578 s) passed the trees and the port skews and
+failed clock-pin slew at TT in every mode: 79.9 ps against 60 ps on 56 pins, at
+``g_queue[1].u_queue.marker_cross_tag[7]`` (r04: 63.8 ps on 20 pins).

@@ -41,7 +41,7 @@ full `signoff run` has been made on r06, so every open item stays in `signoff/pe
 | Hold, func / capture / shift, worst at FF | >= 0 | -0.7 / -0.7 / -1.7 ps (open; r04: -10.8 / -38.3 / -66.0) | r06 before the ECO, signoff slack |
 | Hold after the ECO's repair passes, before reroute | >= 0 | +3.1 ps at FF in every mode | ECO trial on r04 (runs/eco_r04_trial.rst) |
 | Slew | Liberty's and the SDC's | none over 320 ps (r04: 87 pins) | r06, signoff electrical |
-| Clock-pin slew at TT | <= 60 ps | 63.8 ps on 20 pins of one leaf (open) | r04, signoff clocks |
+| Clock-pin slew at TT | <= 60 ps | 79.9 ps on 56 pins behind the marker crossing gates (open; r04: 63.8 ps on 20) | r06, signoff clocks |
 | Insertion delay, core, func / shift | <= 420 ps | 415.9 / 431.5 ps (open; r04: 402.5 / 421.6) | r06, scripts/clock_tree.tcl, SPEF |
 | Insertion delay, egress and register | <= 420 ps | egress 383.0, register 258.0 ps at worst | r06, scripts/clock_tree.tcl, SPEF |
 | Skew per domain | <= 80 ps | core 88.7 ps (open; r04: 80.1), egress 62.2, register 21.7 ps | r06, scripts/clock_tree.tcl, SPEF |
@@ -85,9 +85,10 @@ Since r04, and each shown by its own run or check:
 
 Open, each listed in `signoff/pending`:
 
-- hold, by 0.7 to 1.7 ps at FF on r06 (20 endpoints), and clock-pin slew at TT, until a routed run
-  has been through the ECO stage and sign-off (the ECO's reroute has not yet finished on any
-  database: runs/eco_r04_trial.rst);
+- hold, by 0.7 to 1.7 ps at FF on r06 (20 endpoints), until a routed run has been through the ECO
+  stage and sign-off (the ECO's reroute has not yet finished on any database);
+- clock-pin slew at TT, 79.9 ps on r06 on the leaves behind the marker crossing gates, which
+  neither the leaf sizing after the tree nor the ECO's leaf split mends;
 - core skew (88.7 ps) and shift-mode core insertion (431.5 ps) on r06, where the gated-branch
   balancing over-delayed two groups on placement estimates; it must be redone on routed
   parasitics;
