@@ -1,5 +1,5 @@
 =====================================================
-r05 and r06: closure run from synthesis, to routing
+r05 and r06: closure runs from synthesis to a routed database
 =====================================================
 
 Both runs are the flow of the frozen RTL from a clean synthesis on eight threads, with every cause

@@ -16,7 +16,7 @@ r03a   cbdb727  GRT, stopped  +0.8 ps CTS   not reported   n/a       +5.0 ps    
 r03b   c0a744a  GRT, stopped  +4.5 ps CTS   not reported   n/a       +5.0 ps    1,180       n/a     upright queues, +2.8% hold buffers
 r04    c65ad0b  routed, GDS   +23.5 ps SS   +23.7 ps SS    0.0 ps    -79.2 ps   0           0        81,873 cells, 54.1%, SLVT 12.35%
 r05    1d47594  GRT, stopped  +0.0 ps CTS   not reported   n/a       +5.0 ps    21, then 3  n/a     4,371 hold buffers from the tree
-r06    0d2650d  detailed rt.  24 ends GRT   not reported   n/a       +5.0 ps    0           running 3,952 hold buffers from the tree
+r06    0d2650d  routed, GDS   +23.5 ps SS   +23.5 ps SS    0.0 ps    -1.7 ps    0           0        83,305 cells, SLVT 11.81%
 =====  =======  ============  ============  =============  ========  =========  ==========  ======  =====================================
 
 WNS and hold in the flow columns are the flow's own repair figures over both corners at once
@@ -26,8 +26,9 @@ figures, per mode and corner with extracted parasitics, are in the run records.
 For r04 the WNS and hold columns are sign-off's, worst over modes and corners (hold -79.2 ps in
 shift at SS), and DRC counts the router's markers.
 
-r05 and r06 are the closure runs from a clean synthesis (runs/r05_r06_closure.rst). r06 was still
-in detailed routing when this table was last written.
+r05 and r06 are the closure runs from a clean synthesis (runs/r05_r06_closure.rst). For r06 the WNS
+and hold columns are sign-off's before the ECO stage, worst over modes and corners (hold -1.7 ps in
+shift at FF).
 
 Records: r01_placement.rst, r02_cts_attempt.rst, r03_upright_queues.rst, r04_routed.rst,
 r05_tree_trials.rst (the tree alone on r04's placement), r05_r06_closure.rst, eco_r04_trial.rst
