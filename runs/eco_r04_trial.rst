@@ -1,6 +1,6 @@
-=================================
+==================================
 ECO trial on r04's routed database
-=================================
+==================================
 
 The post-route ECO stage (``make eco``, ``flow/eco*.tcl``) was written on a copy of run r04's
 routed database and run there on six threads. Its three repair passes ran to the end. Its reroute

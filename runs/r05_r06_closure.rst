@@ -1,6 +1,6 @@
-=====================================================
+=============================================================
 r05 and r06: closure runs from synthesis to a routed database
-=====================================================
+=============================================================
 
 Both runs are the flow of the frozen RTL from a clean synthesis on eight threads, with every cause
 fix of the r04 sign-off that changes synthesis, stitch, tree or settings:
