@@ -127,4 +127,4 @@ more than 45 minutes in the r04 trial without finishing, so a clean `make signof
 five hours.
 
 The figures above come from the runs named in each row, made with the flow of the commits given in
-runs/runs.rst; the bench, coverage and mutant figures are those of CI at this commit.
+runs/runs.rst; the bench, coverage and mutant figures are those of CI at commit 40b69e8.
