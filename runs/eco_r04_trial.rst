@@ -4,7 +4,7 @@ ECO trial on r04's routed database
 
 The post-route ECO stage (``make eco``, ``flow/eco*.tcl``) was written on a copy of run r04's
 routed database and run there on six threads. Its three repair passes ran to the end. Its reroute
-did not: two tries stopped on the router, and the third was stopped with the session, so there is
+did not: two tries stopped on the router, and the third was stopped before it ended, so there is
 no rerouted database and no sign-off figure from this trial.
 
 Repair passes
@@ -50,6 +50,6 @@ its first iteration (about 35 minutes), at a peak of 29 GB::
    second try: the same, after 50 minutes, with every net that had a pin without an access point
                unrouted beforehand
    third try:  with a retry that unroutes the nets named in DRT-1231 and routes again; stopped
-               with the session
+               before it ended
 
 The retry is in ``flow/eco_route.tcl``; it has been seen to restart, not to finish.

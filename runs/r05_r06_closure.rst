@@ -140,7 +140,7 @@ ECO repair passes on r06
 ========================
 
 ``make eco``'s three repair passes ran on r06's routed database (four threads, about 15 minutes).
-Its reroute was not started in this session. Flow corners, r06's SPEF for unchanged nets and
+Its reroute has not been run yet. Flow corners, r06's SPEF for unchanged nets and
 placement estimates for changed ones (ps):
 
 =======  ======================  ==============  ======================  ==============
