@@ -10,7 +10,7 @@ ECO_REPORT  = $(FLOW_WORK)/reports/asap7/gotland_lb/eco/eco_timing.rpt
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES)
 ECO_TCL     = flow/eco.tcl flow/eco_load.tcl flow/eco_procs.tcl
 
-# One repair pass a mode, each in a session of its own, because the port budgets' helper keeps
+# One repair pass a mode, each in a session of its own, because the port budget procedures keep
 # one set of input delays a session. Arguments: mode, input database.
 define eco_pass
 	mkdir -p $(ECO_OBJECTS)
