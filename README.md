@@ -15,10 +15,11 @@ The design is **not signed off**. RTL freeze is declared at commit 4e368bc (doc/
 RTL freeze). Run r04 (flow of commit c65ad0b) was the first routed database; its full `signoff run`
 ended SIGNOFF FAIL on hold, slew, clock-leaf slew, the scan buffer names, the test-mode bench run
 and the RTL comparison. Each now has a fix at its cause in the flow, the constraints, the stitch,
-the tree or the bench. Run r06 (flow of commit 0d2650d, runs/r05_r06_closure.rst) took the frozen
+the tree or the bench, except the clock-leaf slew, which r06 made worse (79.9 ps at TT). Run r06 (flow of commit 0d2650d, runs/r05_r06_closure.rst) took the frozen
 RTL again to a routed database and GDS with no router violation. Before any ECO its sign-off checks
-pass slew, parasitics, routing and output hold, and miss hold by at most 1.7 ps, and the own checks
-pass, but core skew (88.7 ps) and shift-mode core insertion (431.5 ps) are over their targets. The
+pass slew, parasitics, routing, output hold, power and IR drop, and miss hold by at most 1.7 ps. The
+own checks pass, but core skew (88.7 ps) and shift-mode core insertion (431.5 ps) are over their
+targets. The
 post-route ECO stage (`make eco`) has not yet been rerouted and signed off on any database, and no
 full `signoff run` has been made on r06, so every open item stays in `signoff/pending`.
 
