@@ -8,6 +8,16 @@
 set ::balance_roots {u_occ_a.u_clk_or core_clk u_occ_b.u_clk_or egr_clk u_hclk_mux.u_clk_or hclk}
 set ::balance_step 18.0
 set ::balance_buffer BUFx8_ASAP7_75t_SL
+# Buffers that a late gate may lose, and the prefix of the buffers that an early gate gains. The
+# ECO stage, which balances again on routed parasitics, may also take out this step's buffers.
+if {![info exists ::balance_removable]} {
+  set ::balance_removable {delaybuf_*}
+}
+if {![info exists ::balance_prefix]} {
+  set ::balance_prefix clkbal
+}
+# Nets that lost or gained a load here, for the ECO's reroute
+set ::balance_touched {}
 
 # Latest rising arrival of the clock at a pin, in ps
 proc balance_arrival {pin clock} {
@@ -133,7 +143,7 @@ proc balance_pass {pass} {
         set net [$clock_pin getNet]
         lassign [$gate getLocation] x y
         for {set index 0} {$index < $count} {incr index} {
-          set name clkbal_${pass}_${delayed}
+          set name ${::balance_prefix}_${pass}_${delayed}
           set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_buffer] $name]
           $buffer setLocation $x $y
           $buffer setPlacementStatus PLACED
@@ -141,6 +151,7 @@ proc balance_pass {pass} {
           $output setSigType CLOCK
           [$buffer findITerm A] connect $net
           [$buffer findITerm Y] connect $output
+          lappend ::balance_touched [$net getName] [$output getName]
           set net $output
           incr delayed
         }
@@ -152,7 +163,13 @@ proc balance_pass {pass} {
     # A delay buffer of the tree builder goes where every gate below it is late by more than
     # most of a buffer's delay. Its loads move to its input net, next to it.
     foreach inst [$block getInsts] {
-      if {![string match delaybuf_* [$inst getName]]} continue
+      set removable 0
+      foreach pattern $::balance_removable {
+        if {[string match $pattern [$inst getName]]} {
+          set removable 1
+        }
+      }
+      if {!$removable} continue
       set output [[$inst findITerm Y] getNet]
       set input [[$inst findITerm A] getNet]
       if {$input eq "NULL"} continue
@@ -177,6 +194,7 @@ proc balance_pass {pass} {
       }
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
+      lappend ::balance_touched [$input getName]
       foreach gate $below {
         dict set excesses $gate [expr {[dict get $excesses $gate] - $::balance_step}]
       }
@@ -189,6 +207,10 @@ proc balance_pass {pass} {
   puts "Gated branch balancing, pass $pass: $moved delay buffers taken out, $delayed added"
 }
 
+# The ECO stage sources the procedures alone.
+if {[info exists ::balance_procs_only]} {
+  return
+}
 foreach pass {1 2} {
   balance_pass $pass
   global_connect

@@ -8,7 +8,7 @@ ECO_OBJECTS = $(FLOW_WORK)/objects/asap7/gotland_lb/eco
 ECO_NETS    = $(ECO_OBJECTS)/eco_nets.txt
 ECO_REPORT  = $(FLOW_WORK)/reports/asap7/gotland_lb/eco/eco_timing.rpt
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES)
-ECO_TCL     = flow/eco.tcl flow/eco_load.tcl flow/eco_procs.tcl
+ECO_TCL     = flow/eco.tcl flow/eco_load.tcl flow/eco_procs.tcl flow/balance_gates.tcl
 
 # One repair pass a mode, each in a session of its own, because the port budget procedures keep
 # one set of input delays a session. Arguments: mode, input database.

@@ -28,9 +28,15 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 eco_estimate_earlier
 
-# GATED CLOCK LEAVES
+# CLOCK LEAVES AND GATED BRANCHES
+# The tree is the same in every mode, so its branches are balanced once, in the functional pass.
+eco_clock_spread
 eco_clock_leaves
+if {$mode eq "func"} {
+  eco_balance_gates
+}
 eco_estimate_changed $placed_before
+eco_clock_spread
 
 # Buffers of the first repair are timed with estimated wires from here on, which can show a few
 # more pins over the limit.
@@ -52,14 +58,15 @@ eco_hold_leftovers 3
 eco_estimate_changed $placed_before
 
 # LEGALIZE NEW AND RESIZED CELLS
-# Every other cell is locked, so that legalization moves only what this pass changed.
+# Every other cell is locked, so that legalization moves only what this pass added, resized or
+# moved.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed_before $name]} {
     continue
   }
-  if {[lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict get $placed_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -31,6 +31,9 @@ foreach corner $::env(CORNERS) {
 }
 read_db $::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Clock nets are routed on M4 and above, where the platform's estimate takes 51 ohm/um; the
+# tree's routed M4 has 20. Moved and new clock nets are estimated on M4.
+set_wire_rc -clock -layer M4
 
 # PARASITICS
 # Each corner reads the file itself: read once, the fast corner's hold was 6 ps off sign-off's.

@@ -36,6 +36,8 @@ proc eco_estimate_earlier {} {
       incr count
     }
   }
+  # The estimator leaves the delays that the SPEF gave in place until they are invalidated.
+  sta::delays_invalid
   puts "eco: $count nets of earlier passes estimated as placed"
 }
 
@@ -57,6 +59,7 @@ proc eco_estimate_changed {placed_before} {
       }
     }
   }
+  sta::delays_invalid
   puts "eco: $count nets of new or resized cells estimated as placed"
 }
 
@@ -69,12 +72,43 @@ set eco_clock_slew_limit 60.0
 # Nets whose pins a pass moved while their cells stayed as they were
 set eco_extra_nets {}
 
-# Upsizing the leaf buffer gained only 1 to 4 ps on these leaves, whose slew comes from the wire.
-# So a leaf above the limit is split instead: a copy of its buffer, driven from the same net,
-# takes the half of the sinks that lies farther from it. Both halves keep one buffer level, which
-# keeps their insertion delay.
-proc eco_split_leaf {net} {
+# Sinks of a leaf, split at the widest gap along the longer side until no group spans more than
+# the given length (database units) either way
+proc eco_leaf_groups {sinks span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || max($width, $height) <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $sinks]} {incr index} {
+    set gap [expr {[lindex $sinks $index $axis] - [lindex $sinks [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [concat [eco_leaf_groups [lrange $sinks 0 [expr {$cut - 1}]] $span] \
+    [eco_leaf_groups [lrange $sinks $cut end] $span]]
+}
+
+# CLOCK LEAVES BY PLACE
+# In run r06 the leaves over the limit had their buffer up to 25 um from every one of their sinks,
+# or sinks on both sides of a register file: the tree builder places leaf buffers on its own
+# topology, and legalization then pushed some off the macros. Halving such a leaf left the far
+# wire in place. So the sinks are grouped by place, at most 20 um across, the buffer moves to the
+# middle of the group nearest to it, and each other group gets a copy of the buffer in its middle,
+# driven from the same net. Every sink keeps one buffer level, so its insertion delay stays.
+set eco_leaf_span 20.0
+
+proc eco_place_leaf {net} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set driver [$net getFirstOutput]
   set buffer [$driver getInst]
   set parent [[$buffer findITerm A] getNet]
@@ -85,48 +119,58 @@ proc eco_split_leaf {net} {
       lappend sinks [list $iterm $x $y]
     }
   }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sinks [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sinks] / 2}]
-  set low [lrange $sinks 0 [expr {$half - 1}]]
-  set high [lrange $sinks $half end]
+  set groups [eco_leaf_groups $sinks [expr {int($::eco_leaf_span * $dbu)}]]
 
-  # The half whose centre lies farther from the buffer moves
+  # The group nearest to the buffer stays on it
   lassign [$buffer getLocation] buffer_x buffer_y
-  set distances {}
-  foreach group [list $low $high] {
+  set placed {}
+  foreach group $groups {
     set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
-    lappend distances [list [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $x $y $group]
+    lappend placed [list [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $x $y $group]
   }
-  lassign [lindex [lsort -real -index 0 $distances] end] distance x y group
+  set placed [lsort -real -index 0 $placed]
+  lassign [lindex $placed 0] distance x y
+  set master [$buffer getMaster]
+  set x [expr {int($x - [$master getWidth] / 2)}]
+  set y [expr {int($y - [$master getHeight] / 2)}]
+  if {$distance > $::eco_leaf_span * $dbu / 4} {
+    $buffer setLocation $x $y
+    puts [format "eco: clock leaf %s, buffer %s moved %.1f um to its sinks" \
+      [$net getName] [$buffer getName] [expr {$distance / double($dbu)}]]
+  }
+  set changed [list [$net getName] [$parent getName]]
 
-  # Each mode's pass may split a leaf again, so the names carry the mode.
-  set name [$net getName]_split_$::env(ECO_MODE)
-  set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split_$::env(ECO_MODE)]
-  set split_net [odb::dbNet_create $block $name]
-  if {$copy eq "NULL" || $split_net eq "NULL"} {
-    error "eco: leaf [$net getName] was split already in this pass"
+  # Each mode's pass may place a leaf again, so the names carry the mode.
+  set index 0
+  foreach entry [lrange $placed 1 end] {
+    lassign $entry distance x y group
+    set name [$buffer getName]_$::env(ECO_MODE)_$index
+    set copy [odb::dbInst_create $block $master $name]
+    set split_net [odb::dbNet_create $block [$net getName]_$::env(ECO_MODE)_$index]
+    if {$copy eq "NULL" || $split_net eq "NULL"} {
+      error "eco: leaf [$net getName] was split already in this pass"
+    }
+    $split_net setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [$copy findITerm Y] connect $split_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    $copy setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    $copy setPlacementStatus PLACED
+    lappend changed [$split_net getName]
+    puts [format "eco: clock leaf %s, %d of %d sinks on %s, %.1f um away" \
+      [$net getName] [llength $group] [llength $sinks] $name [expr {$distance / double($dbu)}]]
+    incr index
   }
-  $split_net setSigType CLOCK
-  [$copy findITerm A] connect $parent
-  [$copy findITerm Y] connect $split_net
-  foreach sink $group {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $split_net
+  lappend ::eco_extra_nets {*}$changed
+  foreach name $changed {
+    est::estimate_parasitic_net [sta::find_net $name]
   }
-  $copy setLocation [expr {int($x)}] [expr {int($y)}]
-  $copy setPlacementStatus PLACED
-  lappend ::eco_extra_nets [$net getName]
-  foreach changed [list $net $split_net $parent] {
-    est::estimate_parasitic_net [sta::find_net [$changed getName]]
-  }
-  puts "eco: clock leaf [$net getName] split, [llength $group] of [llength $sinks] sinks on [$copy getName]"
+  sta::delays_invalid
 }
 
 proc eco_clock_leaves {} {
@@ -146,16 +190,86 @@ proc eco_clock_leaves {} {
     set master_name [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
     puts [format "eco: clock leaf %s, %d pins, %.1f ps at the worst pin, driven by %s" \
       $name [llength [$net getITerms]] $slew $master_name]
-    if {[string match BUF* $master_name] && [llength [$net getITerms]] >= 7} {
-      eco_split_leaf $net
+    if {[string match BUF* $master_name]} {
+      eco_place_leaf $net
     } else {
       puts "eco: clock leaf $name left as it is"
     }
   }
+  eco_clock_drivers
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     if {$slew > $::eco_clock_slew_limit} {
       puts [format "eco: clock pin %s still at %.1f ps" [get_full_name $pin] $slew]
+    }
+  }
+}
+
+# A moved leaf lengthens the net above it. Every clock buffer whose loads then see more than
+# the leaf limit is sized up, as in the clock tree step.
+proc eco_clock_drivers {} {
+  set larger {
+    BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+  }
+  set resized 0
+  foreach name [lsort -unique $::eco_extra_nets] {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set inst [get_cells -of_objects $driver]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    while {1} {
+      set slew [tcl::mathfunc::max {*}[lmap load $loads { get_property $load slew_max }]]
+      set cell [get_property $inst ref_name]
+      if {$slew <= $::eco_clock_slew_limit || ![dict exists $larger $cell]} break
+      replace_cell $inst [dict get $larger $cell]
+      incr resized
+    }
+  }
+  puts "eco: $resized clock buffers sized up"
+}
+
+# GATED BRANCHES ON ROUTED PARASITICS
+# The clock tree step balanced each gate's registers against the ungated ones on placement
+# estimates, and in run r06 two gated groups came out 49 and 57 ps late once routed, each behind
+# a delay buffer of that step. The same balancing runs again here, once, in the functional pass,
+# on extracted wires, and may also take out that step's own delay buffers.
+set balance_procs_only 1
+source $::env(FLOW_DIR)/balance_gates.tcl
+
+proc eco_balance_gates {} {
+  set ::balance_removable {delaybuf_* clkbal_*}
+  set ::balance_prefix clkbal_eco
+  set ::balance_touched {}
+  balance_pass 1
+  lappend ::eco_extra_nets {*}$::balance_touched
+  foreach name [lsort -unique $::balance_touched] {
+    set net [sta::find_net $name]
+    if {$net ne "NULL" && $net ne ""} {
+      est::estimate_parasitic_net $net
+    }
+  }
+  sta::delays_invalid
+}
+
+# Latest and earliest register clock arrival of each clock, at the slow corner
+proc eco_clock_spread {} {
+  # The path iterator reads arrivals as they stand, so they are brought up to date first.
+  sta::worst_slack_cmd max
+  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set arrival [balance_arrival [get_full_name $pin] $clock]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals]} {
+      puts [format "eco: %s %d sinks, insertion %.1f ps, skew %.1f ps" $clock [llength $arrivals] \
+        [tcl::mathfunc::max {*}$arrivals] \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
     }
   }
 }
