@@ -107,14 +107,24 @@ FINAL_CHECKS = final-four-state final-occ-sim final-scan-shift final-slvt final-
 final-checks: eco
 	$(MAKE) -k $(FINAL_CHECKS) four-state occ-sim check-floorplan
 
-# Everything from a clean checkout: the flow to GDS, the post-route ECO, the own checks, the
-# sign-off command and the hand-off views. Each step runs even when an earlier check fails, and
-# the target fails if any did.
+# Everything from a clean checkout: the flow to GDS, the post-route ECO, then side by side the own
+# checks, the sign-off command and the hand-off views, which all read the ECO's database and none
+# another's results. Each step runs even when another fails (-k), and the target fails if any did.
+SIGNOFF_STEPS = signoff-final-checks signoff-run signoff-views
+
+.PHONY: $(SIGNOFF_STEPS)
+
 signoff: eco
-	$(MAKE) final-checks || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j 8 --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) views views-check views-bad || status=1; \
-	exit $${status:-0}
+	$(MAKE) -k -j4 $(SIGNOFF_STEPS)
+
+signoff-final-checks:
+	$(MAKE) final-checks
+
+signoff-run:
+	$(SIGNOFF) run $(CONFIG) -j 8 --out $(BUILD)/signoff/full
+
+signoff-views:
+	$(MAKE) views views-check views-bad
 
 # CI
 # The flow steps run one after another, because ORFS builds its stages in order.

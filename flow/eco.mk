@@ -2,7 +2,7 @@ ECO_BASE    ?= $(FLOW_RESULTS)
 ECO_ODB     ?= $(ROUTED_ODB)
 ECO_SPEF    ?= $(ECO_BASE)/6_final.spef
 ECO_SDC     ?= $(ECO_BASE)/6_1_fill.sdc
-ECO_CORES   ?= 8
+ECO_CORES   ?= $(FLOW_CORES)
 
 ECO_OBJECTS = $(FLOW_WORK)/objects/asap7/gotland_lb/eco
 ECO_NETS    = $(ECO_OBJECTS)/eco_nets.txt

@@ -4,11 +4,15 @@ FLOW_WORK ?= $(CURDIR)/build/orfs
 # The platform sets its own list, so ours goes on make's command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
+# The flow's stages run one after another, so each takes twelve of the machine's fifteen cores. The
+# count is fixed, so that a run repeats exactly.
+FLOW_CORES ?= 12
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(FLOW_WORK) \
-	NUM_CORES=8 \
+	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/gotland_lb/base
