@@ -151,8 +151,12 @@ capture  +23.5, +13.6            -8.8            +23.5, +13.9            +3.0
 shift    +34.0, +13.9            -5.4            +34.0, +13.9            +3.0
 =======  ======================  ==============  ======================  ==============
 
-Capture and shift start below sign-off's figures because each pass also times the nets that the
-passes before it changed, on placement estimates. No pin was over the slew limit. The clock-pin
+Capture and shift start below sign-off's figures. This record first gave as the cause that each
+pass also times the nets that the passes before it changed, on placement estimates; that was not
+shown. Each pass prints its before figures ahead of estimating the nets that the earlier passes
+changed, so moved and new nets are timed there on stale or missing parasitics, and the passes of
+that commit also left the delays computed from the SPEF in place after each estimate. The stage
+now invalidates the delays after every estimate (runs/r06_eco.rst, runs/r07_release.rst). No pin was over the slew limit. The clock-pin
 slew was not mended: the worst register clock pin stood at 82.2 ps at WC before the passes and at
 78.4 ps after them (``g_queue[0].u_queue.marker_cross_w[7]``), although the passes split ten
 leaves of 7 to 16 registers behind the marker crossing gates of queues 0 to 2. Halving the load

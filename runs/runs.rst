@@ -3,7 +3,7 @@ Flow runs
 =========
 
 Each run was made with the flow's Makefile at the commit named, r01 and r02 on four threads and
-the later runs on eight, from a clean build folder or, where the record says so, from the
+r03 to r06 on eight and r07 on twelve, from a clean build folder or, where the record says so, from the
 synthesis of r01. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty.
 Before the clock tree the clocks are ideal and the parasitics are placement estimates.
 
@@ -17,6 +17,7 @@ r03b   c0a744a  GRT, stopped  +4.5 ps CTS   not reported   n/a       +5.0 ps    
 r04    c65ad0b  routed, GDS   +23.5 ps SS   +23.7 ps SS    0.0 ps    -79.2 ps   0           0        81,873 cells, 54.1%, SLVT 12.35%
 r05    1d47594  GRT, stopped  +0.0 ps CTS   not reported   n/a       +5.0 ps    21, then 3  n/a     4,371 hold buffers from the tree
 r06    0d2650d  routed, GDS   +23.5 ps SS   +23.5 ps SS    0.0 ps    -1.7 ps    0           0        83,305 cells, SLVT 11.81%
+r07    f08ba47  ECO, stopped  +23.5 ps WC   +23.5 ps WC    n/a       +3.0 ps    0           0        r06 up to global route; ECO passes
 =====  =======  ============  ============  =============  ========  =========  ==========  ======  =====================================
 
 WNS and hold in the flow columns are the flow's own repair figures over both corners at once
@@ -30,6 +31,11 @@ r05 and r06 are the closure runs from a clean synthesis (runs/r05_r06_closure.rs
 and hold columns are sign-off's before the ECO stage, worst over modes and corners (hold -1.7 ps in
 shift at FF).
 
+r07 is the release run, ``make signoff`` from a clean checkout on twelve threads
+(runs/r07_release.rst). Its WNS and hold columns are the ECO stage's own figures after its repair
+passes, with estimates for the changed nets; DRC counts the router's markers of the base route.
+
 Records: r01_placement.rst, r02_cts_attempt.rst, r03_upright_queues.rst, r04_routed.rst,
 r05_tree_trials.rst (the tree alone on r04's placement), r05_r06_closure.rst, eco_r04_trial.rst
-(the ECO stage on r04's database).
+(the ECO stage on r04's database), r06_eco.rst (the ECO passes and a tree trial on r06),
+r07_release.rst.

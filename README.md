@@ -11,17 +11,22 @@ in the modes `func`, `shift` and `capture`.
 
 ![Routed design, run r06](runs/r06_routed_small.png)
 
-The design is **not signed off**. RTL freeze is declared at commit 4e368bc (doc/plan.rst, section
-RTL freeze). Run r04 (flow of commit c65ad0b) was the first routed database; its full `signoff run`
-ended SIGNOFF FAIL on hold, slew, clock-leaf slew, the scan buffer names, the test-mode bench run
-and the RTL comparison. Each now has a fix at its cause in the flow, the constraints, the stitch,
-the tree or the bench, except the clock-leaf slew, which r06 made worse (79.9 ps at TT). Run r06 (flow of commit 0d2650d, runs/r05_r06_closure.rst) took the frozen
-RTL again to a routed database and GDS with no router violation. Before any ECO its sign-off checks
-pass slew, parasitics, routing, output hold, power and IR drop, and miss hold by at most 1.7 ps. The
-own checks pass, but core skew (88.7 ps) and shift-mode core insertion (431.5 ps) are over their
-targets. The
-post-route ECO stage (`make eco`) has not yet been rerouted and signed off on any database, and no
-full `signoff run` has been made on r06, so every open item stays in `signoff/pending`.
+The design is **not signed off**, and release 1.0 is not made. RTL freeze is declared at commit
+4e368bc (doc/plan.rst, section RTL freeze). Run r04 (flow of commit c65ad0b) was the first routed
+database; its full `signoff run` ended SIGNOFF FAIL on hold, slew, clock-leaf slew, the scan buffer
+names, the test-mode bench run and the RTL comparison. Each now has a fix at its cause in the flow,
+the constraints, the stitch, the tree, the ECO stage or the bench. Run r06 (flow of commit 0d2650d,
+runs/r05_r06_closure.rst) took the frozen RTL to a routed database and GDS with no router
+violation; before any ECO its sign-off checks pass slew, parasitics, routing, output hold, power and
+IR drop, and miss hold by at most 1.7 ps, clock-pin slew at TT (79.9 ps), core skew (88.7 ps) and
+shift-mode core insertion (431.5 ps).
+
+The release run r07 (`make signoff` from a clean checkout of commit f08ba47,
+runs/r07_release.rst) repeated r06 up to global routing, routed with no violation, and ran the ECO
+stage, whose repair passes bring hold to +3.0 ps, the worst clock pin to 56.8 ps, core skew to
+47.1 ps and core insertion to 374.4 ps on the stage's own estimates. Its detailed routing took 3 hours 18 minutes on this machine, and
+r07 was stopped during the ECO's reroute, before its own checks, `signoff run` and the views. No
+sign-off figure of the ECO's database exists yet, and every open item stays in `signoff/pending`.
 
 ## Targets and results
 
@@ -40,12 +45,12 @@ full `signoff run` has been made on r06, so every open item stays in `signoff/pe
 | Setup, capture, SS / TT / FF | >= 0 | +23.5 / +203.1 / +253.9 ps | r06 before the ECO, signoff slack |
 | Setup, shift, SS / TT / FF | >= 0 | +34.0 / +264.4 / +396.4 ps | r06 before the ECO, signoff slack |
 | Hold, func / capture / shift, worst at FF | >= 0 | -0.7 / -0.7 / -1.7 ps (open; r04: -10.8 / -38.3 / -66.0) | r06 before the ECO, signoff slack |
-| Hold after the ECO's repair passes, before reroute | >= 0 | +3.1 ps at FF in every mode | ECO trial on r04 (runs/eco_r04_trial.rst) |
+| Hold after the ECO's repair passes, before reroute | >= 0 | +3.0 ps at BC in every mode (estimate of the stage) | r07, flow/eco.tcl log (runs/r07_release.rst) |
 | Slew | Liberty's and the SDC's | none over 320 ps (r04: 87 pins) | r06, signoff electrical |
-| Clock-pin slew at TT | <= 60 ps | 79.9 ps on 56 pins behind the marker crossing gates (open; r04: 63.8 ps on 20) | r06, signoff clocks |
-| Insertion delay, core, func / shift | <= 420 ps | 415.9 / 431.5 ps (open; r04: 402.5 / 421.6) | r06, scripts/clock_tree.tcl, SPEF |
+| Clock-pin slew at TT | <= 60 ps | 79.9 ps on 56 pins behind the marker crossing gates (open; r04: 63.8 ps on 20); 56.8 ps at WC after r07's ECO passes, before reroute (estimate of the stage) | r06, signoff clocks; r07, flow/eco.tcl log |
+| Insertion delay, core, func / shift | <= 420 ps | 415.9 / 431.5 ps (open; r04: 402.5 / 421.6); 374.4 / 389.9 ps after r07's ECO passes, before reroute (estimate of the stage) | r06, scripts/clock_tree.tcl, SPEF; r07, flow/eco.tcl log |
 | Insertion delay, egress and register | <= 420 ps | egress 383.0, register 258.0 ps at worst | r06, scripts/clock_tree.tcl, SPEF |
-| Skew per domain | <= 80 ps | core 88.7 ps (open; r04: 80.1), egress 62.2, register 21.7 ps | r06, scripts/clock_tree.tcl, SPEF |
+| Skew per domain | <= 80 ps | core 88.7 ps (open; r04: 80.1), egress 62.2, register 21.7 ps; core 47.1, egress 43.5 ps after r07's ECO passes, before reroute (estimate of the stage) | r06, scripts/clock_tree.tcl, SPEF; r07, flow/eco.tcl log |
 | RTL comparison of the netlist | every register matches | 81 registers differed (r04); all match on r06's tree database | signoff rtl |
 | Power on the workload | reported | 129.8 mW at TT, 89.6 mW of it the register files (estimate) | r06, signoff power |
 | Static IR drop per rail | <= 3% | 1.08% VSS, 1.07% VDD (estimate, register files at 3 mW) | r06, signoff ir |
@@ -86,14 +91,18 @@ Since r04, and each shown by its own run or check:
 
 Open, each listed in `signoff/pending`:
 
-- hold, by 0.7 to 1.7 ps at FF on r06 (20 endpoints), until a routed run has been through the ECO
-  stage and sign-off (the ECO's reroute has not yet finished on any database);
-- clock-pin slew at TT, 79.9 ps on r06 on the leaves behind the marker crossing gates, which
-  neither the leaf sizing after the tree nor the ECO's leaf split mends;
+- hold, by 0.7 to 1.7 ps at FF on r06 (20 endpoints); the ECO passes of r07 take it to +3.0 ps on
+  their estimate, but their reroute has not yet finished on any database;
+- clock-pin slew at TT, 79.9 ps on r06 on the leaves behind the marker crossing gates, whose
+  buffers sat 25 to 31 um from their sinks; the ECO now moves such leaves to their sinks (56.8 ps
+  at WC on its estimate, not yet routed);
 - core skew (88.7 ps) and shift-mode core insertion (431.5 ps) on r06, where the gated-branch
-  balancing over-delayed two groups on placement estimates; it must be redone on routed
-  parasitics;
-- the run record (runs/signoff.csv) and the release views, which need a full sign-off run;
+  balancing over-delayed two groups on placement estimates; the ECO balances again on routed
+  parasitics (47.1 ps and 389.9 ps on its estimate, not yet routed);
+- the run record (runs/signoff.csv), the release run's sign-off verdict and the release views,
+  which need the ECO's rerouted database; a clean `make signoff` reached the ECO's reroute only
+  after 4 hours 33 minutes on this machine, 3 hours 18 minutes of it in detailed routing
+  (runs/r07_release.rst);
 - three mutants that no test within the interface's protocol can catch (doc/verification.rst).
 
 Closed on r06 and dropped from `signoff/pending`: output hold, slew, parasitics, power and IR drop,
@@ -121,11 +130,10 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and, for `make model`, the Debian p
 | `make signoff` | everything from a clean checkout: flow to GDS, ECO, own checks, `signoff run`, views |
 | `make model` | the Murphi models (outside CI) |
 
-`build/` holds every result and is never committed. The flow runs on eight threads. On this
-machine the flow to GDS took three hours in r04, most of it in detailed routing, and the sign-off
-run 36 minutes. The ECO stage's three repair passes take about 12 minutes, and its reroute took
-more than 45 minutes in the r04 trial without finishing, so a clean `make signoff` needs at least
-five hours.
+`build/` holds every result and is never committed. The flow's stages run on twelve threads, one
+after another; `make signoff` then runs the own checks, the sign-off command and the views side by
+side. Make builds a stage again only when its inputs are newer, so after a change to a flow file,
+rebuild from the stage that reads it.
 
 The figures above come from the runs named in each row, made with the flow of the commits given in
 runs/runs.rst; the bench, coverage and mutant figures are those of CI at commit 40b69e8.
