@@ -28,12 +28,16 @@ the balancing (core -28.6..+50.7 ps and -10.9..+18.5 ps), 3 leaf drivers sized (
 overflow, and 68 slew buffers and 524 hold buffers on global-route parasitics. Up to global
 routing the flow therefore repeats r06 on twelve threads and on another machine.
 
-Fill, extraction, the final report and the GDS followed in 7 minutes, at 15:12. Detailed routing
-took 3 hours 18 minutes at a peak of 34 GB (r06: 2 hours 8 minutes on eight
+Detailed routing took 3 hours 18 minutes at a peak of 34 GB (r06: 2 hours 8 minutes on eight
 threads, on the machine of r06). Its first four iterations left 27,739, 4,197, 2,809 and 110
 violations, as in r06, and then the two runs part: r06 ended with none after the fifth iteration,
 r07 left 5, then 2 on M3 through two more iterations of about six minutes each, and none after the
-eighth. From detailed routing on, r07's database is therefore not r06's.
+eighth. From detailed routing on, r07's database is therefore not r06's. Fill, extraction, the
+final report and the GDS followed in 7 minutes, at 15:12.
+
+An OpenSTA query on that routed database with the flow's SPEF, the TT libraries and the func
+constraints (a script outside the repository, not a project check) read the clock-pin slew that
+sign-off read on r06: 79.9 ps at ``g_queue[1].u_queue.marker_cross_tag[7]``, 56 pins over 60 ps.
 
 ECO stage: repair passes
 ========================
@@ -67,7 +71,9 @@ ECO stage: reroute
 
 ``flow/eco_route.tcl`` took the wires off the 446 nets, recomputed pin access for the whole block
 (8 minutes) and began its first iteration over the whole die at 15:36, with no violation at 20%
-after 7.5 minutes, at up to 25 GB. ECO_ROUTE_PROGRESS
+after 7.5 minutes, at up to 25 GB. The first iteration took 38.5 minutes and left 1,666 violations,
+most of them metal spacing on M2 (702) and M1 (203) and shorts on M2 to M6 (274), at a peak of
+31 GB. r07 was stopped at 16:18, at the start of the second iteration.
 
 Not run
 =======
@@ -78,8 +84,7 @@ ECO's routed database exists. The release is therefore not made, and every row o
 ``signoff/pending`` stays.
 
 The run's length decides what follows. On this machine the flow took 4 hours 34 minutes to the
-ECO's reroute, which on r07's first iteration rate needs about another 40 minutes, then the ECO's
-report and GDS, and the sign-off steps side by side (the full ``signoff run`` took 36 minutes on
+ECO's reroute, whose first iteration alone took 38.5 minutes, then the ECO's report and GDS, and the sign-off steps side by side (the full ``signoff run`` took 36 minutes on
 r04). Detailed routing is most of it: 27,739 violations after its first iteration, most on M2
 (6,519 end-of-line keep-out, 4,474 recheck, 2,708 shorts) and M3, where the flow's global routing
 leaves a layer adjustment of 0.25 on every layer. The next release run needs that time cut.
