@@ -101,7 +101,7 @@ Open, each listed in `signoff/pending`:
   parasitics (47.1 ps and 389.9 ps on its estimate, not yet routed);
 - the run record (runs/signoff.csv), the release run's sign-off verdict and the release views,
   which need the ECO's rerouted database; a clean `make signoff` reached the ECO's reroute only
-  after 4 hours 33 minutes on this machine, 3 hours 18 minutes of it in detailed routing
+  after 4 hours 34 minutes on this machine, 3 hours 18 minutes of it in detailed routing
   (runs/r07_release.rst);
 - three mutants that no test within the interface's protocol can catch (doc/verification.rst).
 
