@@ -110,6 +110,7 @@ final-checks: eco
 # Everything from a clean checkout: the flow to GDS, the post-route ECO, then side by side the own
 # checks, the sign-off command and the hand-off views, which all read the ECO's database and none
 # another's results. Each step runs even when another fails (-k), and the target fails if any did.
+# The sign-off run writes its main figures to runs/signoff.csv (--record), for the record check.
 SIGNOFF_STEPS = signoff-final-checks signoff-run signoff-views
 
 .PHONY: $(SIGNOFF_STEPS)
@@ -121,7 +122,7 @@ signoff-final-checks:
 	$(MAKE) final-checks
 
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) -j 8 --out $(BUILD)/signoff/full
+	$(SIGNOFF) run $(CONFIG) -j 8 --record --out $(BUILD)/signoff/full
 
 signoff-views:
 	$(MAKE) views views-check views-bad

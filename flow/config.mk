@@ -74,6 +74,9 @@ export SCAN_EXCLUDE = capture_level* u_occ_a.* u_occ_b.* u_hclk_mux.* u_core_res
 # stock 30 and to 3 over 60, and the boxes were then made less dense.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/pre_global_route.tcl
+export GRT_LAYER_ADJUSTMENTS = M2 0.65 M3 0.5 M4 0.15 M5 0.1 M6 0.1 M7 0.1
+
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
