@@ -93,11 +93,12 @@ final-scan-shift: eco
 final-slvt: eco
 	DESIGN=$(FINAL_ODB) OUT=$(BUILD)/checks/slvt_final $(OPENROAD) scripts/slvt_share.tcl
 
+# Insertion and skew of each mode at SS, against the limits, and at TT and FF for integration
 final-clock-tree: eco
-	for mode in func capture shift; do \
-	  MODE=$$mode DESIGN=$(FINAL_ODB) SPEF=$(FINAL_SPEF) OUT=$(BUILD)/checks/clock_tree_final \
+	for mode in func capture shift; do for corner in SS TT FF; do \
+	  MODE=$$mode CORNER=$$corner DESIGN=$(FINAL_ODB) SPEF=$(FINAL_SPEF) OUT=$(BUILD)/checks/clock_tree_final \
 	    $(OPENROAD) scripts/clock_tree.tcl || status=1; \
-	done; exit $${status:-0}
+	done; done; exit $${status:-0}
 
 final-gray-spread: eco
 	DESIGN=$(FINAL_ODB) SPEF=$(FINAL_SPEF) OUT=$(BUILD)/checks/gray_spread_final $(OPENROAD) scripts/gray_spread.tcl

@@ -96,12 +96,21 @@ proc check_flow_home {} {
 
 # Every Vt at the slow corner, and the register file's only view
 proc check_read_slow_corner {} {
+  check_read_corner SS
+}
+
+# The platform's libraries of one corner (SS, TT or FF), the files that its corner lists name
+proc check_read_corner {corner} {
   set libs [check_flow_home]/platforms/asap7/lib/NLDM
+  if {$corner ni {SS TT FF}} {
+    error "unknown corner $corner"
+  }
   foreach vt {RVT LVT SLVT} {
-    foreach file [lsort [glob $libs/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz]] {
-      read_liberty $file
+    foreach family {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+      lassign [split $family _] name date
+      read_liberty $libs/asap7sc7p5t_${name}_${vt}_${corner}_nldm_${date}.lib.gz
     }
-    read_liberty $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $libs/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   read_liberty $libs/fakeregfile_128x64.lib
 }

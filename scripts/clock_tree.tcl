@@ -1,6 +1,8 @@
 source [file dirname [info script]]/check_report.tcl
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-check_start clock_tree_$mode
+# The limits are set for the slow corner; TT and FF give the figures for the chip's balancing.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+check_start [expr {$corner eq "SS" ? "clock_tree_$mode" : "clock_tree_${mode}_$corner"}]
 
 # Root cell of each domain's tree, and the port whose clock it passes in each mode
 set domains {
@@ -56,9 +58,9 @@ if {[catch {
     error "missing constraints $sdc"
   }
 
-  # DESIGN AT THE SLOW CORNER
+  # DESIGN AT ONE CORNER, THE SLOW ONE UNLESS CORNER NAMES ANOTHER
   check_read_design $design
-  check_read_slow_corner
+  check_read_corner $corner
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 
@@ -151,9 +153,9 @@ if {[catch {
     check_figure insertion_${domain}_ps [format %.1f $latest]
     check_figure skew_${domain}_ps [format %.1f $skew]
     check_item [expr {$latest <= $insertion_limit}] insertion_$domain \
-      [format "%s mode, %s: %.1f ps at %s, at most %.0f ps (%d sinks)" $mode $clock $latest $latest_pin $insertion_limit $count]
+      [format "%s mode at %s, %s: %.1f ps at %s, at most %.0f ps (%d sinks)" $mode $corner $clock $latest $latest_pin $insertion_limit $count]
     check_item [expr {$skew <= $skew_limit}] skew_$domain \
-      [format "%s mode, %s: %.1f ps from %s to %s, at most %.0f ps" $mode $clock $skew $earliest_pin $latest_pin $skew_limit]
+      [format "%s mode at %s, %s: %.1f ps from %s to %s, at most %.0f ps" $mode $corner $clock $skew $earliest_pin $latest_pin $skew_limit]
   }
   check_figure parasitics $parasitics
 } error]} {

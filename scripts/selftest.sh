@@ -80,6 +80,13 @@ done
 expect fail clock_tree_missing "$out/clock_tree_missing/clock_tree_func.result" \
   env MODE=func DESIGN="$out/clock_tree_even/clock_tree_case.def" SDC="$cases/clock_tree/missing.sdc" \
   OUT="$out/clock_tree_missing" $openroad_run "$project/scripts/clock_tree.tcl"
+# The even case at the fast corner passes, and a corner that the kit does not have fails
+expect pass clock_tree_fast "$out/clock_tree_fast/clock_tree_func_FF.result" \
+  env MODE=func CORNER=FF DESIGN="$out/clock_tree_even/clock_tree_case.def" SDC="$out/clock_tree_even/clock_tree_case.sdc" \
+  OUT="$out/clock_tree_fast" $openroad_run "$project/scripts/clock_tree.tcl"
+expect fail clock_tree_corner "$out/clock_tree_corner/clock_tree_func_XX.result" \
+  env MODE=func CORNER=XX DESIGN="$out/clock_tree_even/clock_tree_case.def" SDC="$out/clock_tree_even/clock_tree_case.sdc" \
+  OUT="$out/clock_tree_corner" $openroad_run "$project/scripts/clock_tree.tcl"
 
 # GRAY POINTER SPREAD
 python3 "$cases/gray_spread/make_case.py" "$out/gray_spread_even"
