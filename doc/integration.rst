@@ -115,18 +115,33 @@ Clocks
 - Insertion from each clock pin to every sink is budgeted at 420 ps, so that
   the chip tree can balance the block with the merge block and the fabric.
 
-Insertion and skew at SS, late derate, from ``scripts/clock_tree.tcl`` (ps). The
-routed figures are run r04's, with its SPEF. Run r06's are from after the tree
-on placement parasitics, which read r04's tree 22 ps above its routed figure.
-The sign-off figures of the handed-off database replace both.
+Insertion (latest sink) and skew per domain, mode and corner, late derate, from
+``scripts/clock_tree.tcl`` with the flow's SPEF of run r08's routed database
+before the ECO stage (runs/r08_closure.rst), in ps. The insertion budget and the
+skew limit hold at SS; TT and FF are given for balancing the chip's tree.
 
-========  =============  =============  ==============  =============
-Domain    r04 func       r04 shift      r06 func        r06 shift
-========  =============  =============  ==============  =============
-core      402.5, 80.1    421.6, 80.1    387.2, 41.4     408.4, 41.4
-egress    377.9, 59.0    376.9, 59.0    399.8, 46.8     383.3, 46.8
-register  251.6, 25.9    299.3, 25.9    217.6, 19.1     268.9, 19.1
-========  =============  =============  ==============  =============
+=======  ======  ===============  ===============  ===============
+Mode     Corner  core             egress           register
+=======  ======  ===============  ===============  ===============
+func     SS      388.6, 57.8      386.9, 57.6      223.1, 25.6
+func     TT      300.0, 49.3      296.9, 50.5      168.1, 20.2
+func     FF      254.0, 47.1      250.8, 49.2      138.5, 17.2
+capture  SS      388.6, 57.8      386.9, 57.6      263.2, 25.6
+capture  TT      300.0, 49.3      296.9, 50.5      196.6, 20.2
+capture  FF      254.0, 47.1      250.8, 49.2      160.5, 17.2
+shift    SS      404.9, 57.8      379.6, 57.6      263.2, 25.6
+shift    TT      311.9, 49.3      291.3, 50.5      196.6, 20.2
+shift    FF      263.5, 47.1      245.5, 49.2      160.5, 17.2
+=======  ======  ===============  ===============  ===============
+
+In shift mode every domain runs on scan_clk; in capture mode the register domain
+does. The mean clock arrival at the registers that face the ports, which the
+port budgets count from, was in sign-off's clocks check on the same database
+(ns, SS / TT / FF): core_clk 0.327 / 0.248 / 0.207, egr_clk 0.324 / 0.244 /
+0.201, hclk 0.196 / 0.147 / 0.121 in func, and scan_clk 0.336 / 0.255 / 0.211 in
+shift. The ECO stage moves one leaf and balances the gated branches again; the
+figures of the handed-off database replace these.
+
 - scan_clk may be stopped in func, as the func constraints assume. In test all
   four clocks run.
 

@@ -3,7 +3,7 @@ Flow runs
 =========
 
 Each run was made with the flow's Makefile at the commit named, r01 and r02 on four threads and
-r03 to r06 on eight and r07 on twelve, from a clean build folder or, where the record says so, from the
+r03 to r06 on eight and r07 and r08 on twelve, from a clean build folder or, where the record says so, from the
 synthesis of r01. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty.
 Before the clock tree the clocks are ideal and the parasitics are placement estimates.
 
@@ -18,6 +18,7 @@ r04    c65ad0b  routed, GDS   +23.5 ps SS   +23.7 ps SS    0.0 ps    -79.2 ps   
 r05    1d47594  GRT, stopped  +0.0 ps CTS   not reported   n/a       +5.0 ps    21, then 3  n/a     4,371 hold buffers from the tree
 r06    0d2650d  routed, GDS   +23.5 ps SS   +23.5 ps SS    0.0 ps    -1.7 ps    0           0        83,305 cells, SLVT 11.81%
 r07    f08ba47  ECO, stopped  +23.5 ps WC   +23.5 ps WC    n/a       +3.0 ps    0           0        r06 up to global route; ECO passes
+r08    b02114c  routed, ECO   +53.5 ps SS   +53.5 ps SS    0.0 ps    -2.6 ps    0           0        layer adjustments; route 1 h 38 min
 =====  =======  ============  ============  =============  ========  =========  ==========  ======  =====================================
 
 WNS and hold in the flow columns are the flow's own repair figures over both corners at once
@@ -35,7 +36,12 @@ r07 is the release run, ``make signoff`` from a clean checkout on twelve threads
 (runs/r07_release.rst). Its WNS and hold columns are the ECO stage's own figures after its repair
 passes, with estimates for the changed nets; DRC counts the router's markers of the base route.
 
+r08 is a closure run with the global router's layer adjustments (runs/r08_closure.rst): its stages up
+to the clock tree come from a clean checkout of the parent commit, whose inputs to those stages are
+the same. Its WNS and hold columns are sign-off's on the routed database before the ECO stage, worst
+over modes and corners (hold -2.6 ps in shift at FF).
+
 Records: r01_placement.rst, r02_cts_attempt.rst, r03_upright_queues.rst, r04_routed.rst,
 r05_tree_trials.rst (the tree alone on r04's placement), r05_r06_closure.rst, eco_r04_trial.rst
 (the ECO stage on r04's database), r06_eco.rst (the ECO passes and a tree trial on r06),
-r07_release.rst.
+r07_release.rst, r08_closure.rst.

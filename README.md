@@ -9,24 +9,26 @@ block in two register stages. The block is one flat level, `gotland_lb`, in ASAP
 `fakeregfile_128x64` macros, built with OpenROAD-flow-scripts and our own Tcl hooks, to be signed off
 in the modes `func`, `shift` and `capture`.
 
-![Routed design, run r06](runs/r06_routed_small.png)
+![Routed design, run r08](runs/r08_routed_small.png)
 
 The design is **not signed off**, and release 1.0 is not made. RTL freeze is declared at commit
-4e368bc (doc/plan.rst, section RTL freeze). Run r04 (flow of commit c65ad0b) was the first routed
-database; its full `signoff run` ended SIGNOFF FAIL on hold, slew, clock-leaf slew, the scan buffer
-names, the test-mode bench run and the RTL comparison. Each now has a fix at its cause in the flow,
-the constraints, the stitch, the tree, the ECO stage or the bench. Run r06 (flow of commit 0d2650d,
-runs/r05_r06_closure.rst) took the frozen RTL to a routed database and GDS with no router
-violation; before any ECO its sign-off checks pass slew, parasitics, routing, output hold, power and
-IR drop, and miss hold by at most 1.7 ps, clock-pin slew at TT (79.9 ps), core skew (88.7 ps) and
-shift-mode core insertion (431.5 ps).
+4e368bc (doc/plan.rst, section RTL freeze). Run r04 was the first routed database, and its full
+`signoff run` ended SIGNOFF FAIL; each class of its misses now has a fix at its cause
+(runs/r05_r06_closure.rst). Run r06 routed the frozen RTL with no router violation. Its detailed
+routing took 2 to 3 hours, too long for `make signoff` to end in the time that a run has here
+(r07, runs/r07_release.rst).
 
-The release run r07 (`make signoff` from a clean checkout of commit f08ba47,
-runs/r07_release.rst) repeated r06 up to global routing, routed with no violation, and ran the ECO
-stage, whose repair passes bring hold to +3.0 ps, the worst clock pin to 56.8 ps, core skew to
-47.1 ps and core insertion to 374.4 ps on the stage's own estimates. Its detailed routing took 3 hours 18 minutes on this machine, and
-r07 was stopped during the ECO's reroute, before its own checks, `signoff run` and the views. No
-sign-off figure of the ECO's database exists yet, and every open item stays in `signoff/pending`.
+Run r08 (flow of commit b02114c, runs/r08_closure.rst) routes with global-routing layer
+adjustments that keep M2 and M3 freer. Its detailed routing took 1 hour 38 minutes. Its routed
+database, before the ECO stage, passes setup in every mode and corner (+53.5 ps at SS), core skew
+(57.8 ps) and core insertion (388.6 ps in func, 404.9 ps in shift). Sign-off (slack and clocks
+only) finds two misses:
+- hold at FF by 1.9 ps (func, capture) and 2.6 ps (shift), on 4 and 26 endpoints;
+- clock-pin slew at TT of 63.7 ps on 5 pins of one leaf.
+
+The ECO stage repairs both on its own estimates: hold +3.0 ps at FF in every mode and 53.9 ps at
+the worst clock pin at WC. No sign-off figure of the ECO's rerouted database exists yet, and every
+open item stays in `signoff/pending`.
 
 ## Targets and results
 
@@ -41,22 +43,22 @@ sign-off figure of the ECO's database exists yet, and every open item stays in `
 | Mutants caught, all modules | >= 85% of 30 | 93% (28 of 30) | signoff mutants |
 | Mutants caught, control logic | >= 70% of 20 | 95% (19 of 20) | signoff mutants |
 | Bench on the routed, stitched netlist | every run passes | 88 of 88 netlist runs (test_mode fixed) | signoff gatesim on r04's files |
-| Setup, func, SS / TT / FF | >= 0 | +23.5 / +203.1 / +253.9 ps | r06 before the ECO, signoff slack |
-| Setup, capture, SS / TT / FF | >= 0 | +23.5 / +203.1 / +253.9 ps | r06 before the ECO, signoff slack |
-| Setup, shift, SS / TT / FF | >= 0 | +34.0 / +264.4 / +396.4 ps | r06 before the ECO, signoff slack |
-| Hold, func / capture / shift, worst at FF | >= 0 | -0.7 / -0.7 / -1.7 ps (open; r04: -10.8 / -38.3 / -66.0) | r06 before the ECO, signoff slack |
-| Hold after the ECO's repair passes, before reroute | >= 0 | +3.0 ps at BC in every mode (estimate of the stage) | r07, flow/eco.tcl log (runs/r07_release.rst) |
+| Setup, func, SS / TT / FF | >= 0 | +53.5 / +212.3 / +261.1 ps | r08 before the ECO, signoff slack |
+| Setup, capture, SS / TT / FF | >= 0 | +53.5 / +212.3 / +261.1 ps | r08 before the ECO, signoff slack |
+| Setup, shift, SS / TT / FF | >= 0 | +56.9 / +300.0 / +417.3 ps | r08 before the ECO, signoff slack |
+| Hold, func / capture / shift, worst at FF | >= 0 | -1.9 / -1.9 / -2.6 ps on 4 / 4 / 26 endpoints (open; r06: -0.7 / -0.7 / -1.7) | r08 before the ECO, signoff slack |
+| Hold after the ECO's repair passes, before reroute | >= 0 | +3.0 ps at BC in every mode (estimate of the stage) | r08, flow/eco.tcl log (runs/r08_closure.rst) |
 | Slew | Liberty's and the SDC's | none over 320 ps (r04: 87 pins) | r06, signoff electrical |
-| Clock-pin slew at TT | <= 60 ps | 79.9 ps on 56 pins behind the marker crossing gates (open; r04: 63.8 ps on 20); 56.8 ps at WC after r07's ECO passes, before reroute (estimate of the stage) | r06, signoff clocks; r07, flow/eco.tcl log |
-| Insertion delay, core, func / shift | <= 420 ps | 415.9 / 431.5 ps (open; r04: 402.5 / 421.6); 374.4 / 389.9 ps after r07's ECO passes, before reroute (estimate of the stage) | r06, scripts/clock_tree.tcl, SPEF; r07, flow/eco.tcl log |
-| Insertion delay, egress and register | <= 420 ps | egress 383.0, register 258.0 ps at worst | r06, scripts/clock_tree.tcl, SPEF |
-| Skew per domain | <= 80 ps | core 88.7 ps (open; r04: 80.1), egress 62.2, register 21.7 ps; core 47.1, egress 43.5 ps after r07's ECO passes, before reroute (estimate of the stage) | r06, scripts/clock_tree.tcl, SPEF; r07, flow/eco.tcl log |
+| Clock-pin slew at TT | <= 60 ps | 63.7 ps on 5 pins of one leaf (open; r06: 79.9 ps on 56); 53.9 ps at WC after the ECO's passes, before reroute (estimate of the stage) | r08 before the ECO, signoff clocks; r08, flow/eco.tcl log |
+| Insertion delay, core, func / shift | <= 420 ps | 388.6 / 404.9 ps (r06: 415.9 / 431.5) | r08 before the ECO, scripts/clock_tree.tcl, SPEF |
+| Insertion delay, egress and register | <= 420 ps | egress 386.9, register 263.2 ps at worst | r08 before the ECO, scripts/clock_tree.tcl, SPEF |
+| Skew per domain | <= 80 ps | core 57.8 (r06: 88.7), egress 57.6, register 25.6 ps | r08 before the ECO, scripts/clock_tree.tcl, SPEF |
 | RTL comparison of the netlist | every register matches | 81 registers differed (r04); all match on r06's tree database | signoff rtl |
 | Power on the workload | reported | 129.8 mW at TT, 89.6 mW of it the register files (estimate) | r06, signoff power |
 | Static IR drop per rail | <= 3% | 1.08% VSS, 1.07% VDD (estimate, register files at 3 mW) | r06, signoff ir |
 | SLVT share | <= 32% of cells | 11.81% (9,839 of 83,305) | r06, scripts/slvt_share.tcl |
-| Router violations, DRC, LVS | 0; no error beyond a stock block's | 0 and routing passes (r06); DRC (65 of 325 windows sampled) and LVS pass on r04, not run on r06 | signoff routing, drc, lvs |
-| Global-route overflow | 0 | 0 (869,989 um of wire) | r06 (r05 overflowed, runs/r05_r06_closure.rst) |
+| Router violations, DRC, LVS | 0; no error beyond a stock block's | 0 after detailed routing (r08); routing passes on r06; DRC (65 of 325 windows sampled) and LVS pass on r04, not run since | r08 router log; signoff routing, drc, lvs |
+| Global-route overflow | 0 | 0 (866,610 um of wire) | r08 (r05 overflowed, runs/r05_r06_closure.rst) |
 | Utilization at the floorplan | 48% | 48.6% (flops at SDFH area) | r06, scripts/check_floorplan.tcl |
 | Die area | <= 31,000 um2 | 30,999.0 um2, 249.048 x 124.470 um, frozen in the settings | scripts/check_floorplan.tcl |
 | Placed cells | about 50,000 planned | 83,305 standard cells placed | r06 |
@@ -89,24 +91,26 @@ Since r04, and each shown by its own run or check:
 - the die and core are fixed settings, held by the floorplan check;
 - the bus stage boxes are less dense, after run r05 overflowed there in global routing.
 
+Since r06, and each shown by run r08 (runs/r08_closure.rst):
+
+- global routing keeps M2 and M3 freer (layer adjustments 0.65 and 0.5, 0.15 and 0.1 above),
+  which took detailed routing from 2 to 3 hours to 1 hour 38 minutes and put the clock tree's
+  wires on lower-resistance layers; core skew and insertion now pass on the routed database
+  before any ECO.
+
 Open, each listed in `signoff/pending`:
 
-- hold, by 0.7 to 1.7 ps at FF on r06 (20 endpoints); the ECO passes of r07 take it to +3.0 ps on
-  their estimate, but their reroute has not yet finished on any database;
-- clock-pin slew at TT, 79.9 ps on r06 on the leaves behind the marker crossing gates, whose
-  buffers sat 25 to 31 um from their sinks; the ECO now moves such leaves to their sinks (56.8 ps
-  at WC on its estimate, not yet routed);
-- core skew (88.7 ps) and shift-mode core insertion (431.5 ps) on r06, where the gated-branch
-  balancing over-delayed two groups on placement estimates; the ECO balances again on routed
-  parasitics (47.1 ps and 389.9 ps on its estimate, not yet routed);
-- the run record (runs/signoff.csv), the release run's sign-off verdict and the release views,
-  which need the ECO's rerouted database; a clean `make signoff` reached the ECO's reroute only
-  after 4 hours 34 minutes on this machine, 3 hours 18 minutes of it in detailed routing
-  (runs/r07_release.rst);
+- hold at FF, by 1.9 to 2.6 ps on r08's routed database before the ECO (4 endpoints in func and
+  capture, 26 in shift); the ECO's passes take every mode to +3.0 ps on their estimate;
+- clock-pin slew at TT, 63.7 ps on the 5 pins of one leaf whose buffer sat 71 um from most of
+  its sinks; the ECO moves that leaf to its sinks (53.9 ps at WC on its estimate);
+- the run record (runs/signoff.csv), a full sign-off verdict on the ECO's database, and the
+  release run with its views: `make signoff` from a clean checkout has not yet run to its end;
 - three mutants that no test within the interface's protocol can catch (doc/verification.rst).
 
 Closed on r06 and dropped from `signoff/pending`: output hold, slew, parasitics, power and IR drop,
-the RTL comparison, the test-mode bench run and `scan_out` in the four-state check.
+the RTL comparison, the test-mode bench run and `scan_out` in the four-state check. Closed on r08:
+core skew and shift-mode core insertion.
 
 ## Tools
 
@@ -136,4 +140,4 @@ side. Make builds a stage again only when its inputs are newer, so after a chang
 rebuild from the stage that reads it.
 
 The figures above come from the runs named in each row, made with the flow of the commits given in
-runs/runs.rst; the bench, coverage and mutant figures are those of CI at commit 40b69e8.
+runs/runs.rst (r08: commit b02114c, with the TT and FF clock-tree figures from the check of commit 9804606); the bench, coverage and mutant figures are those of CI at commit 40b69e8.
