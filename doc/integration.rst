@@ -211,14 +211,15 @@ of the Gotland-LB interface, section Test mode. In order:
    waits 8 scan_clk cycles.
 
 ``scripts/occ_sim.sh`` simulates both OCCs on a netlist with every clock
-running and the tester following these steps. On run r04's routed netlist it
-passed 18 of 18 items: every PLL pulse whole in function mode (100 of core_clk
+running and the tester following these steps. On run r08's routed netlist,
+before the ECO stage (runs/r08_closure.rst), it passed 18 of 18 items, with the
+same figures as on r04's: every PLL pulse whole in function mode (100 of core_clk
 and 119 of egr_clk in 100 ns, before entry and again after exit), the PLL
 branches closed 2.4 ns (OCC A) and 1.3 ns (OCC B) after ``test_mode`` rose, 144
 scan_clk pulses and no PLL pulse in 6 shifts, and in each of 4 captures two
 pulses per OCC, 0.500 ns high with 0.500 ns between on core_clk and 0.417 ns
 on egr_clk, with 596 and 684 pulses whole and known over the run. The run on
-the handed-off netlist replaces these figures.
+the handed-off netlist, after the ECO stage, replaces these figures.
 
 Power
 =====
@@ -226,10 +227,11 @@ Power
 On the workload of the testbench (``+test=workload``, 19.4 us in func mode at
 TT) sign-off gave 129.8 mW: 89.6 mW in the register files, by their typical
 view and 3 mW each (an estimate), 17.7 mW in the clock tree, 15.8 mW in the
-other sequential cells and 6.7 mW in combinational cells, 1.6 mW of it leakage.
+other sequential cells and 6.8 mW in combinational cells, 1.6 mW of it leakage.
 The static drop was 1.08% on VSS and 1.07% on VDD, fed from the M7 supply
-pins. Both figures are from run r06's routed database before the ECO stage, and
-the drop rests on the register files' estimated power. The block's drop is
+pins. Both figures are from run r08's routed database before the ECO stage
+(r06's were the same to 0.1 mW and 0.01%), and the drop rests on the register
+files' estimated power. The block's drop is
 held to 3% per rail from its M7 supply pins. The chip grid's drop to those pins
 adds to the block's, so it must fit within the chip level's share of the
 limit.

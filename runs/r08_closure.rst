@@ -136,3 +136,89 @@ clock buffer and balanced the gated branches: core 373.1 and 42.7 ps, egress 371
 hclk 223.1 and 25.6 ps. As on r07, the capture and shift passes print their before figures ahead
 of estimating the nets that the earlier passes changed. The passes changed 312, 10 and 128 nets,
 449 in all to reroute.
+
+``r08_routed.png`` and ``r08_routed_small.png`` show the routed database before the ECO stage
+(``scripts/layout_image.tcl`` at 1,200 pixels, scaled down by ImageMagick's ``convert``): the
+register files along the north edge and at the west, and the routing over the whole core.
+
+ECO stage: reroute
+==================
+
+``flow/eco_route.tcl`` took the wires off the 449 nets and ran the detailed router on the whole
+block, which stopped twice with DRT-1231 at the start of its 2nd iteration, each time on the scan
+enable pin of a flop that no pass had touched. The script then takes the wires off that pin's net
+and runs the router again, up to three times:
+
+=========  ===========  =====================  =====================  ===========================================================
+Attempt    Pin access   0th iteration          1st iteration          End
+=========  ===========  =====================  =====================  ===========================================================
+1          4 min 28 s   1,455, 15 min 50 s     816, 17 min 41 s       DRT-1231, ``u_regs.ack_rdata[23]$_SDFF_PP0_/SE``
+2          4 min 42 s   2,273, 17 min 3 s      1,632, 13 min 1 s      DRT-1231, ``g_queue[5].u_queue.fifo_data[73]$_DFF_P_/SE``
+3          2 min 42 s   stopped at 30%         not run                stopped at 21:06
+=========  ===========  =====================  =====================  ===========================================================
+
+A script outside the repository listed the cells within about 1 um of each of the two flops in
+the routed database and in the last pass's database. Around ``g_queue[5].u_queue.fifo_data[73]``
+only the decap and filler cells differ, which the ECO takes out before legalization and the flow
+had not yet placed during its own detailed routing either; around ``u_regs.ack_rdata[23]`` the
+balancing also took out the delay buffer ``clkbal_2_2``, 1.4 um away. The stage's edits thus
+left both flops and nearly all their neighbours as they were; why the router finds no access point
+on such a pin in its 2nd iteration was not found.
+
+Each attempt costs about 40 minutes before the 2nd iteration, and each run of the router over
+the whole block 15 to 18 minutes an iteration, so an ECO reroute here is as long as half a
+detailed route. r08 was stopped in the third attempt, since a sign-off run on its result could no
+longer end in the run's time. The ECO's database, its report and GDS, its own checks, its sign-off
+and the views were therefore not made.
+
+Full sign-off on the routed database before the ECO
+===================================================
+
+With the ECO's database not made, ``signoff run -j 12 -D layout=base`` judged r08's routed
+database, its GDS and the flow's netlist, with every check (19 minutes 25 seconds):
+**SIGNOFF OPEN**, 26 checks passed, open: slack, clocks and record; not applicable: frozen,
+antenna, rebuilt, levels and faults. The run was not recorded (no ``--record``), since the ECO's
+database is the one that is handed off.
+
+- slack: hold at FF as above (-1.9 and -2.6 ps); every setup, recovery, gating and output check
+  passes;
+- clocks: clock-pin slew at TT 63.7 ps on 5 pins in each mode; trees and port skew pass;
+- electrical: no pin over slew or capacitance (worst slew 285.1 ps at SS against 320 ps);
+- routing: no open, short or rule violation on 82,968 signal nets; drc: the deck's 258 rules on
+  65 of 325 windows, no violation beyond those that stock blocks break too; lvs: no short, open or
+  unlabelled port (the kit has no LVS deck; the metal is traced to the cells' pins);
+- power 129.8 mW on the workload at TT (89.6 mW in the register files, by their typical view and
+  3 mW each, an estimate; 17.7 mW in the clock tree); static drop 1.08% on VSS and 1.07% on VDD;
+- gatesim, rtl, equiv, crossings, sdc, constrained, exceptions, bench, coverage and mutants pass
+  (survivors 5, 12 and 92, as before); 83,126 placed cells, 55.5% utilization.
+
+The own checks on the same routed database (the scripts that ``make final-checks`` runs, called
+with r08's ``6_final.odb`` and SPEF) all passed:
+
+=======================================  ==============================================
+Check                                    r08, routed, before the ECO
+=======================================  ==============================================
+``scripts/scan_shift.sh``                33 passed (16 chains)
+``scripts/occ_sim.sh``                   18 passed
+``scripts/four_state.sh``                45 passed
+``scripts/slvt_share.tcl``               11.84% (9,838 of 83,126 cells)
+``scripts/gray_spread.tcl``              16 passed, worst 217.8 ps
+``scripts/clock_tree.tcl``               every mode at SS, TT and FF (table above)
+=======================================  ==============================================
+
+What follows
+============
+
+On r08's routed database the block misses only hold at FF (by at most 2.6 ps) and the slew of one
+clock leaf at TT, and both are what the ECO stage repairs on its estimate. The ECO's reroute is the
+obstacle: it costs two to three passes of the router over the whole block, and it stops on
+untouched pins. The next run therefore moves the stage's repairs ahead of detailed routing, where
+the router's first pass takes them in at no extra cost:
+
+- the clock-leaf placement and the clock-buffer sizing of ``flow/eco_procs.tcl`` in the tree stage,
+  where the trial on r06 (runs/r06_eco.rst) was not adopted because its shift-mode core insertion
+  of 414.8 ps after the tree left no margin once routing had added 23 ps; with r08's layer
+  adjustments the same tree reads 404.9 ps routed against 408.4 ps after the tree;
+- hold repair on global-route parasitics with a margin that covers the 2.6 ps by which routing
+  moved the FF hold of r08, judged by the number of buffers that it takes;
+- the post-route ECO then only as a check, or for a few cells.

@@ -18,7 +18,7 @@ r04    c65ad0b  routed, GDS   +23.5 ps SS   +23.7 ps SS    0.0 ps    -79.2 ps   
 r05    1d47594  GRT, stopped  +0.0 ps CTS   not reported   n/a       +5.0 ps    21, then 3  n/a     4,371 hold buffers from the tree
 r06    0d2650d  routed, GDS   +23.5 ps SS   +23.5 ps SS    0.0 ps    -1.7 ps    0           0        83,305 cells, SLVT 11.81%
 r07    f08ba47  ECO, stopped  +23.5 ps WC   +23.5 ps WC    n/a       +3.0 ps    0           0        r06 up to global route; ECO passes
-r08    b02114c  routed, ECO   +53.5 ps SS   +53.5 ps SS    0.0 ps    -2.6 ps    0           0        layer adjustments; route 1 h 38 min
+r08    b02114c  routed       +53.5 ps SS   +53.5 ps SS    0.0 ps    -2.6 ps    0           0        layer adjustments; route 1 h 38 min
 =====  =======  ============  ============  =============  ========  =========  ==========  ======  =====================================
 
 WNS and hold in the flow columns are the flow's own repair figures over both corners at once

@@ -21,14 +21,18 @@ routing took 2 to 3 hours, too long for `make signoff` to end in the time that a
 Run r08 (flow of commit b02114c, runs/r08_closure.rst) routes with global-routing layer
 adjustments that keep M2 and M3 freer. Its detailed routing took 1 hour 38 minutes. Its routed
 database, before the ECO stage, passes setup in every mode and corner (+53.5 ps at SS), core skew
-(57.8 ps) and core insertion (388.6 ps in func, 404.9 ps in shift). Sign-off (slack and clocks
-only) finds two misses:
+(57.8 ps) and core insertion (388.6 ps in func, 404.9 ps in shift). Sign-off finds two misses
+there:
 - hold at FF by 1.9 ps (func, capture) and 2.6 ps (shift), on 4 and 26 endpoints;
 - clock-pin slew at TT of 63.7 ps on 5 pins of one leaf.
 
-The ECO stage repairs both on its own estimates: hold +3.0 ps at FF in every mode and 53.9 ps at
-the worst clock pin at WC. No sign-off figure of the ECO's rerouted database exists yet, and every
-open item stays in `signoff/pending`.
+A full `signoff run` on that routed database ends SIGNOFF OPEN: 26 checks pass (DRC, LVS,
+routing, electrical, power, IR drop, the RTL comparison and the netlist bench among them), and
+slack, clocks and the run record stay open. The own checks pass on it too. The ECO stage repairs
+both misses on its own estimates (hold +3.0 ps at FF in every mode, 53.9 ps at the worst clock pin
+at WC), but its reroute of the whole block stopped twice on pins that no pass had touched
+(DRT-1231) and was stopped in its third attempt. No ECO database exists yet, so every open item
+stays in `signoff/pending`.
 
 ## Targets and results
 
@@ -42,30 +46,30 @@ open item stays in `signoff/pending`.
 | Line and branch coverage of the RTL | >= 90% each | 100% lines, 99.8% branches | make coverage |
 | Mutants caught, all modules | >= 85% of 30 | 93% (28 of 30) | signoff mutants |
 | Mutants caught, control logic | >= 70% of 20 | 95% (19 of 20) | signoff mutants |
-| Bench on the routed, stitched netlist | every run passes | 88 of 88 netlist runs (test_mode fixed) | signoff gatesim on r04's files |
+| Bench on the routed, stitched netlist | every run passes | 11 of 11 bench runs on the synthesized and 11 of 11 on the routed netlist, each from four start states | r08 before the ECO, signoff gatesim |
 | Setup, func, SS / TT / FF | >= 0 | +53.5 / +212.3 / +261.1 ps | r08 before the ECO, signoff slack |
 | Setup, capture, SS / TT / FF | >= 0 | +53.5 / +212.3 / +261.1 ps | r08 before the ECO, signoff slack |
 | Setup, shift, SS / TT / FF | >= 0 | +56.9 / +300.0 / +417.3 ps | r08 before the ECO, signoff slack |
 | Hold, func / capture / shift, worst at FF | >= 0 | -1.9 / -1.9 / -2.6 ps on 4 / 4 / 26 endpoints (open; r06: -0.7 / -0.7 / -1.7) | r08 before the ECO, signoff slack |
 | Hold after the ECO's repair passes, before reroute | >= 0 | +3.0 ps at BC in every mode (estimate of the stage) | r08, flow/eco.tcl log (runs/r08_closure.rst) |
-| Slew | Liberty's and the SDC's | none over 320 ps (r04: 87 pins) | r06, signoff electrical |
+| Slew | Liberty's and the SDC's | none over 320 ps, worst 285.1 ps at SS (r04: 87 pins) | r08 before the ECO, signoff electrical |
 | Clock-pin slew at TT | <= 60 ps | 63.7 ps on 5 pins of one leaf (open; r06: 79.9 ps on 56); 53.9 ps at WC after the ECO's passes, before reroute (estimate of the stage) | r08 before the ECO, signoff clocks; r08, flow/eco.tcl log |
 | Insertion delay, core, func / shift | <= 420 ps | 388.6 / 404.9 ps (r06: 415.9 / 431.5) | r08 before the ECO, scripts/clock_tree.tcl, SPEF |
 | Insertion delay, egress and register | <= 420 ps | egress 386.9, register 263.2 ps at worst | r08 before the ECO, scripts/clock_tree.tcl, SPEF |
 | Skew per domain | <= 80 ps | core 57.8 (r06: 88.7), egress 57.6, register 25.6 ps | r08 before the ECO, scripts/clock_tree.tcl, SPEF |
-| RTL comparison of the netlist | every register matches | 81 registers differed (r04); all match on r06's tree database | signoff rtl |
-| Power on the workload | reported | 129.8 mW at TT, 89.6 mW of it the register files (estimate) | r06, signoff power |
-| Static IR drop per rail | <= 3% | 1.08% VSS, 1.07% VDD (estimate, register files at 3 mW) | r06, signoff ir |
-| SLVT share | <= 32% of cells | 11.81% (9,839 of 83,305) | r06, scripts/slvt_share.tcl |
-| Router violations, DRC, LVS | 0; no error beyond a stock block's | 0 after detailed routing (r08); routing passes on r06; DRC (65 of 325 windows sampled) and LVS pass on r04, not run since | r08 router log; signoff routing, drc, lvs |
+| RTL comparison of the netlist | every register matches | 1,116 outputs proved equal; 18,000 of 18,028 registers' next states proved, the other 28 equal over 64 random runs of 20,000 cycles (r04: 81 registers differed) | r08 before the ECO, signoff rtl |
+| Power on the workload | reported | 129.8 mW at TT, 89.6 mW of it the register files (estimate) | r08 before the ECO, signoff power |
+| Static IR drop per rail | <= 3% | 1.08% VSS, 1.07% VDD (estimate, register files at 3 mW) | r08 before the ECO, signoff ir |
+| SLVT share | <= 32% of cells | 11.84% (9,838 of 83,126) | r08 before the ECO, scripts/slvt_share.tcl |
+| Router violations, DRC, LVS | 0; no error beyond a stock block's | 0; routing, DRC (65 of 325 windows sampled) and LVS (metal traced to the cells' pins) pass | r08 before the ECO, signoff routing, drc, lvs |
 | Global-route overflow | 0 | 0 (866,610 um of wire) | r08 (r05 overflowed, runs/r05_r06_closure.rst) |
 | Utilization at the floorplan | 48% | 48.6% (flops at SDFH area) | r06, scripts/check_floorplan.tcl |
 | Die area | <= 31,000 um2 | 30,999.0 um2, 249.048 x 124.470 um, frozen in the settings | scripts/check_floorplan.tcl |
-| Placed cells | about 50,000 planned | 83,305 standard cells placed | r06 |
-| Scan chains | 16, one domain each | 16 (12 core, 3 egress, 1 hclk), shift simulated through all | r06, scripts/scan_shift.sh on the routed netlist |
-| OCC pulses | exactly 2 per trigger, none under scan_en, none cut | 18 of 18 | r06, scripts/occ_sim.sh on the routed netlist |
-| No control output unknown after reset | four-state | 45 of 45 (scan_out held low outside test mode) | r06, scripts/four_state.sh on the routed netlist |
-| Gray pointer bit-to-bit spread | <= one egress period | 219.7 ps worst | r06, scripts/gray_spread.tcl, SPEF |
+| Placed cells | about 50,000 planned | 83,126 standard cells placed, 55.5% utilization | r08, signoff size |
+| Scan chains | 16, one domain each | 16 (12 core, 3 egress, 1 hclk), shift simulated through all (33 of 33) | r08 before the ECO, scripts/scan_shift.sh on the routed netlist |
+| OCC pulses | exactly 2 per trigger, none under scan_en, none cut | 18 of 18 | r08 before the ECO, scripts/occ_sim.sh on the routed netlist |
+| No control output unknown after reset | four-state | 45 of 45 (scan_out held low outside test mode) | r08 before the ECO, scripts/four_state.sh on the routed netlist |
+| Gray pointer bit-to-bit spread | <= one egress period | 217.8 ps worst | r08 before the ECO, scripts/gray_spread.tcl, SPEF |
 | Ordering rules, Murphi | no error | 7 checked runs pass; every broken variant caught | make model |
 
 Figures that rest on a macro path use the macro's typical-only view with a 10% derate and are
@@ -98,14 +102,18 @@ Since r06, and each shown by run r08 (runs/r08_closure.rst):
   wires on lower-resistance layers; core skew and insertion now pass on the routed database
   before any ECO.
 
-Open, each listed in `signoff/pending`:
+Open (hold, clock-pin slew and the record are rows of `signoff/pending`):
 
 - hold at FF, by 1.9 to 2.6 ps on r08's routed database before the ECO (4 endpoints in func and
   capture, 26 in shift); the ECO's passes take every mode to +3.0 ps on their estimate;
 - clock-pin slew at TT, 63.7 ps on the 5 pins of one leaf whose buffer sat 71 um from most of
   its sinks; the ECO moves that leaf to its sinks (53.9 ps at WC on its estimate);
-- the run record (runs/signoff.csv), a full sign-off verdict on the ECO's database, and the
-  release run with its views: `make signoff` from a clean checkout has not yet run to its end;
+- the ECO's reroute: on r08 the router, run over the whole block after the passes, stopped twice
+  with DRT-1231 on flops' scan enable pins that no pass had touched, about 40 minutes into each
+  attempt (runs/r08_closure.rst, section ECO stage: reroute); the next run moves the leaf
+  placement and the hold repair ahead of detailed routing instead;
+- the run record (runs/signoff.csv), a sign-off verdict on the database that is handed off, and
+  the release run with its views: `make signoff` from a clean checkout has not yet run to its end;
 - three mutants that no test within the interface's protocol can catch (doc/verification.rst).
 
 Closed on r06 and dropped from `signoff/pending`: output hold, slew, parasitics, power and IR drop,
