@@ -36,8 +36,9 @@ With the last set, the demand on M2 fell from 301,974 to 156,882 (48% less) and 
 405,906 to 313,849 (23% less), the total demand stayed within 1% (1,224,946 against 1,234,047),
 and no gcell overflowed. The middle set was stopped during its repair. The repair that
 follows on global-route parasitics also found less to do: 23 slew misses and 2 resized cells
-(flat: 35 and 4), 19 setup endpoints (24), and 370 hold buffers (524), since more of the wire
-lies on the upper layers, whose resistance is lower. The last set was committed.
+(flat: 35 and 4), 19 setup endpoints (24), and 370 hold buffers (524); more of the wire lies on
+the upper layers, whose resistance is lower, which is the likely reason. The last set was
+committed.
 
 Detailed routing with the platform's adjustments had begun as well, and was stopped at half its
 first iteration (6 minutes 54 seconds, 6,218 violations, 23.9 GB) when the last set's global route
