@@ -19,6 +19,42 @@ foreach inst [$block getInsts] {
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*]
 
+# HOLD BY FLAVOUR SWAPS
+# Swaps keep every outline and pin, so they come first: on r08, whose misses were 1.9 and 2.6 ps,
+# hold repair by delay cells meant a reroute that the router could not finish.
+set swaps [eco_vt_hold 3 20]
+puts "eco: $mode $swaps flavour swaps"
+
+# WHAT NEEDS CELLS MOVED OR ADDED
+# Anything left after the swaps needs placement edits and a reroute: a hold miss, a setup miss,
+# a pin over its Liberty slew limit, a register clock pin over the leaf limit, or, in the
+# functional pass, a clock whose skew is above 70 ps (the specification's core limit is 80 ps).
+set hold_left [expr {[sta::worst_slack_cmd min] < 0}]
+set setup_left [expr {[sta::worst_slack_cmd max] < 0}]
+set slew_left [expr {[sta::max_slew_violation_count] > 0}]
+set leaf_left 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $eco_clock_slew_limit} {
+    set leaf_left 1
+    break
+  }
+}
+set skew_left 0
+dict for {clock skew} [eco_clock_spread] {
+  if {$mode eq "func" && $skew > 70.0} {
+    set skew_left 1
+  }
+}
+puts "eco: $mode left after swaps: hold $hold_left, setup $setup_left, slew $slew_left,\
+  clock leaves $leaf_left, skew $skew_left"
+if {!($hold_left || $setup_left || $slew_left || $leaf_left || $skew_left)} {
+  close [open $::env(ECO_NETS) a]
+  puts "eco: $mode needs no placement edits"
+  eco_summary
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -30,9 +66,8 @@ eco_estimate_earlier
 
 # CLOCK LEAVES AND GATED BRANCHES
 # The tree is the same in every mode, so its branches are balanced once, in the functional pass.
-eco_clock_spread
 eco_clock_leaves
-if {$mode eq "func"} {
+if {$skew_left} {
   eco_balance_gates
 }
 eco_estimate_changed $placed_before

@@ -141,13 +141,15 @@ proc eco_place_leaf {net} {
   }
   set changed [list [$net getName] [$parent getName]]
 
-  # Each mode's pass may place a leaf again, so the names carry the mode.
+  # Each mode's pass may place a leaf again, so the names carry the mode, or the clock tree
+  # step's tag.
+  set tag [expr {[info exists ::eco_leaf_tag] ? $::eco_leaf_tag : $::env(ECO_MODE)}]
   set index 0
   foreach entry [lrange $placed 1 end] {
     lassign $entry distance x y group
-    set name [$buffer getName]_$::env(ECO_MODE)_$index
+    set name [$buffer getName]_${tag}_$index
     set copy [odb::dbInst_create $block $master $name]
-    set split_net [odb::dbNet_create $block [$net getName]_$::env(ECO_MODE)_$index]
+    set split_net [odb::dbNet_create $block [$net getName]_${tag}_$index]
     if {$copy eq "NULL" || $split_net eq "NULL"} {
       error "eco: leaf [$net getName] was split already in this pass"
     }
@@ -171,6 +173,41 @@ proc eco_place_leaf {net} {
     est::estimate_parasitic_net [sta::find_net $name]
   }
   sta::delays_invalid
+}
+
+# Register leaves (buffer-driven nets with no driving buffer, inverter or clock gate among their
+# loads) with a sink more than the given distance (um, Manhattan) from the buffer
+proc eco_far_leaves {distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [[$driver getInst] getLocation] buffer_x buffer_y
+    set farthest 0.0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      # The tree builder's dummy loads are inverters with nothing on their output.
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|ICG|CKINV|INV)} [[$inst getMaster] getName]]} {
+        set output [lindex [lmap out [$inst getITerms] {
+          expr {[[$out getMTerm] getIoType] eq "OUTPUT" ? $out : [continue]}}] 0]
+        if {$output ne "" && [$output getNet] ne "NULL"} {
+          set leaf 0
+          break
+        }
+      }
+      lassign [lrange [$iterm getAvgXY] end-1 end] x y
+      set farthest [expr {max($farthest, (abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu))}]
+    }
+    if {$leaf && $farthest > $distance} {
+      lappend far [list $net $farthest]
+    }
+  }
+  return $far
 }
 
 proc eco_clock_leaves {} {
@@ -258,6 +295,7 @@ proc eco_balance_gates {} {
 proc eco_clock_spread {} {
   # The path iterator reads arrivals as they stand, so they are brought up to date first.
   sta::worst_slack_cmd max
+  set skews {}
   foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     set arrivals {}
     foreach pin [all_registers -clock_pins -clock $clock] {
@@ -267,11 +305,13 @@ proc eco_clock_spread {} {
       }
     }
     if {[llength $arrivals]} {
+      set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+      dict set skews $clock $skew
       puts [format "eco: %s %d sinks, insertion %.1f ps, skew %.1f ps" $clock [llength $arrivals] \
-        [tcl::mathfunc::max {*}$arrivals] \
-        [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+        [tcl::mathfunc::max {*}$arrivals] $skew]
     }
   }
+  return $skews
 }
 
 # HOLD LEFTOVERS
@@ -304,4 +344,97 @@ proc eco_hold_leftovers {margin} {
       break
     }
   }
+}
+
+# HOLD BY THRESHOLD-VOLTAGE FLAVOUR
+# A cell's SLVT, LVT and RVT flavours share one outline and one set of pin shapes in the kit's
+# LEF; only the threshold-implant layer differs. A swap to a slower flavour on a hold path then
+# needs no new placement and no new routing, where a delay cell needs both, and the router's
+# incremental runs on r04 and r08 stopped with DRT-1231 on untouched pins.
+proc eco_vt_slower {name} {
+  if {[regsub {_ASAP7_75t_SL$} $name _ASAP7_75t_L slower]} {
+    return $slower
+  }
+  if {[regsub {_ASAP7_75t_L$} $name _ASAP7_75t_R slower]} {
+    return $slower
+  }
+  return ""
+}
+
+# Cells of a hold path's data part, from the endpoint back to the launching register or input
+# port, without the capturing register
+proc eco_vt_path_cells {path_end} {
+  set pins [[$path_end path] pins]
+  set cells {}
+  foreach pin [lrange $pins 1 end] {
+    if {[$pin is_top_level_port]} {
+      break
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {$name ni $cells} {
+      lappend cells $name
+    }
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [get_property $cell ref_name]]} {
+      break
+    }
+  }
+  return $cells
+}
+
+# Each endpoint whose hold slack is below the margin gets the cells of its worst path one
+# flavour slower, from the endpoint back, until it meets the margin. A swap stays only where the
+# endpoint's hold slack rises and the worst setup slack through the cell's outputs stays at or
+# above the setup margin. Returns the number of swaps kept.
+proc eco_vt_hold {margin setup_margin} {
+  set kept 0
+  set tried {}
+  for {set round 1} {$round <= 8} {incr round} {
+    # The path objects are stale once a cell is replaced, so names are taken from them first.
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 500 \
+        -endpoint_path_count 1 -slack_max $margin] {
+      # An output port's hold is left to the delay cells of the repair that follows.
+      if {[[$path_end pin] is_top_level_port]} continue
+      lappend ends [list [get_full_name [$path_end pin]] [eco_vt_path_cells $path_end]]
+    }
+    set swapped 0
+    foreach entry $ends {
+      lassign $entry end_pin names
+      if {[get_property [get_pins $end_pin] slack_min] >= $margin} continue
+      foreach name $names {
+        set cell [get_cells $name]
+        set old [get_property $cell ref_name]
+        if {[dict exists $tried "$name $old"]} continue
+        dict set tried "$name $old" 1
+        set new [eco_vt_slower $old]
+        if {$new eq "" || [get_lib_cells -quiet */$new] eq ""} continue
+        set before [get_property [get_pins $end_pin] slack_min]
+        replace_cell $cell $new
+        set after [get_property [get_pins $end_pin] slack_min]
+        set setup INF
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+          set slack [get_property $pin slack_max]
+          if {$slack ne "INF" && ($setup eq "INF" || $slack < $setup)} {
+            set setup $slack
+          }
+        }
+        if {$after <= $before || ($setup ne "INF" && $setup < $setup_margin)} {
+          replace_cell $cell $old
+          continue
+        }
+        puts [format "eco: %s %s to %s, hold at %s %.2f to %.2f ps, setup through it %s ps" \
+          $name $old $new $end_pin $before $after \
+          [expr {$setup eq "INF" ? $setup : [format %.1f $setup]}]]
+        incr kept
+        incr swapped
+        if {$after >= $margin} break
+      }
+    }
+    puts "eco: flavour round $round, $swapped swaps"
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return $kept
 }

@@ -32,6 +32,10 @@ foreach name $names {
 puts "eco: [llength $nets] nets to route, $unguided without guides"
 
 # DETAILED ROUTING
+# Passes that swapped flavours alone changed no net, and the routing stands as it is.
+if {[llength $nets] == 0} {
+  puts "eco: no net changed, detailed routing not run"
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 
@@ -39,7 +43,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
 # an access point) on a net that no pass touched: on r04 it named the same two flop pins 25
 # minutes in, whether or not every net with a pin lacking an access point had been unrouted
 # first. The nets of the pins that it names lose their wires, and it runs again.
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {[llength $nets] > 0} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
   set output [utl::teeStringEnd]
@@ -68,6 +72,8 @@ if {![design_is_routed]} {
 }
 
 # FILL
+# Passes that placed cells took the fill out first; with no placement edit the fill is all there
+# and nothing is added.
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect

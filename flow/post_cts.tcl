@@ -107,6 +107,28 @@ puts [format "Clock leaf drivers sized up: %d, worst leaf slew %.1f ps at the sl
 
 source $::env(FLOW_DIR)/balance_gates.tcl
 
+# FAR CLOCK LEAVES
+# In run r08 the one leaf over the clock-pin slew limit after routing (63.7 ps at TT, BUFx16f)
+# had its buffer 76 um from its farthest register: the tree builder places a gated branch's leaf
+# buffers on its own topology. Of that tree's 1,251 register leaves, 8 had a register more than
+# 40 um from the buffer, and 31 more than 30 um. The sinks of each leaf over 40 um are grouped by
+# place, at most 20 um across; the buffer moves to the group nearest to it, and each other group
+# gets a copy of the buffer, driven from the same net, so every register keeps one buffer level.
+# This comes after the gated branches are balanced, which takes out some of the tree builder's
+# delay buffers and so turns nets into register leaves (that r08 leaf among them).
+# These are the procedures of the post-route ECO, which did the same on r08's routed database.
+uplevel #0 [list source $::env(FLOW_DIR)/eco_procs.tcl]
+set ::eco_leaf_tag cts
+set far_leaves [eco_far_leaves 40.0]
+foreach entry $far_leaves {
+  lassign $entry net farthest
+  puts [format "Far clock leaf %s, %d pins, register %.1f um from its buffer" [$net getName] \
+    [llength [$net getITerms]] $farthest]
+  eco_place_leaf $net
+}
+eco_clock_drivers
+puts "Far clock leaves placed again: [llength $far_leaves]"
+
 # TIMING REPAIR
 # The platform bars the HB delay cells along with every other *xp* cell. Hold repair on the
 # scan chains and the input ports needs tens of ps at the fast corner, where one HB cell gives
