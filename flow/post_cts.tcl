@@ -128,6 +128,9 @@ foreach entry $far_leaves {
 }
 eco_clock_drivers
 puts "Far clock leaves placed again: [llength $far_leaves]"
+# The procedures estimate each net that they change; the resizer wants the whole design's
+# estimate to be consistent before repair (EST-0104 otherwise).
+estimate_parasitics -placement
 
 # TIMING REPAIR
 # The platform bars the HB delay cells along with every other *xp* cell. Hold repair on the
