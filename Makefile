@@ -9,7 +9,7 @@ BUILD   := build
 export TMPDIR := /tmp
 
 .PHONY: help model bench ci-bench coverage coverage-bad early check-floorplan check-floorplan-bad \
-	selftest four-state occ-sim scan-shift slvt ci ci-flow final-checks signoff \
+	selftest four-state occ-sim scan-shift slvt scan-mux-proof ci ci-flow final-checks signoff \
 	final-four-state final-occ-sim final-scan-shift final-slvt final-clock-tree final-gray-spread
 
 help:
@@ -78,6 +78,12 @@ scan-shift: place
 slvt: place
 	DESIGN=$(PLACED_ODB) $(OPENROAD) scripts/slvt_share.tcl
 
+# The proof behind shift mode's hold exception to the scan flops' D inputs (constraints/shift.sdc):
+# with SE at 1, no SDFH cell of the kit lets D reach its state.
+scan-mux-proof:
+	python3 scripts/scan_mux_proof.py --out $(BUILD)/checks/scan_mux_proof \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_{SS,TT,FF}_nldm_220123.lib
+
 # FINAL DESIGN
 # The own checks on the routed database, with its extracted SPEF where they time. Each writes its
 # result under build/checks, and final-checks runs them all and then fails if any failed.
@@ -106,7 +112,7 @@ final-gray-spread: eco
 FINAL_CHECKS = final-four-state final-occ-sim final-scan-shift final-slvt final-clock-tree final-gray-spread
 
 final-checks: eco
-	$(MAKE) -k $(FINAL_CHECKS) four-state occ-sim check-floorplan
+	$(MAKE) -k $(FINAL_CHECKS) four-state occ-sim check-floorplan scan-mux-proof
 
 # Everything from a clean checkout: the flow to GDS, the post-route ECO, then side by side the own
 # checks, the sign-off command and the hand-off views, which all read the ECO's database and none

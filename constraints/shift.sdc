@@ -26,6 +26,10 @@ set_output_delay {*}$scan -min 0 [all_outputs]
 # in this mode. Their hold checks would hold the OCC and mux branches of scan_clk against each
 # other. Paths from the ports keep their hold checks. This comes after the port budgets, because a
 # -from exception is carried in every arrival that the mean-arrival measurement reads.
+# Proof: scripts/scan_mux_proof.py (make scan-mux-proof, and the self-test) reads every SDFH cell's
+# next_state in the kit's Liberty and shows that D has no effect on it with SE at 1; every SDFH
+# cell is a chain flop, whose SE the shift simulation shows at 1 (doc/verification.rst, section
+# Timing exceptions).
 set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
 if {[llength $scan_flops] > 0} {
   set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]

@@ -250,3 +250,28 @@ from ``signoff run signoff/gotland_lb.toml --only gatesim`` on the files of
 r04, in which all 88 netlist runs (eleven runs from four starts on two
 netlists) passed in 556 s. For the RTL it is from the bench group of the run in
 section Mutants.
+
+Timing exceptions
+=================
+
+Every exception in ``constraints/`` carries its reason in a comment beside it.
+Sign-off's exceptions check names one that it cannot prove itself, a false path
+inside one clock: in shift mode, hold checks from registers to the D pins of the
+SDFH scan flops are dropped (``constraints/shift.sdc``, section Functional
+inputs), because scan_en holds every scan flop on its SI input. It stands on two
+facts, each shown by a run:
+
+- The cell. ``scripts/scan_mux_proof.py`` reads the flip-flop group of every
+  SDFH cell in the kit's sequential Liberty files (LVT, RVT and SLVT at SS, TT
+  and FF) and enumerates D, SI and SE. For each of the 36 cells, ``next_state``
+  is ``(!D * !SE) + (!D * !SI) + (SE * !SI)``, which does not depend on D with SE
+  at 1 and does with SE at 0 (``make scan-mux-proof``: 36 passed, 0 failed). The
+  self-test runs it on the kit and on three bad inputs in
+  ``tests/cases/scan_mux``: a flop whose D still reaches the state with SE at 1,
+  an expression that does not parse, and a missing file. Each of those fails.
+- The netlist. In run r09's handed-off database all 18,158 SDFH instances are
+  chain flops (the 16 chains of ``scan_chains.txt`` hold 18,158 flops), and
+  ``scripts/scan_shift.sh`` shifted patterns through every chain of that
+  netlist with scan_en high (33 of 33 items), so SE is 1 at each of them during
+  a shift. The instance count was read once from that database; no check of
+  the flow repeats it.

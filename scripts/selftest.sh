@@ -101,6 +101,24 @@ expect fail gray_spread_pointers "$out/gray_spread_pointers/gray_spread.result" 
   env DESIGN="$out/gray_spread_even/gray_spread_case.def" SDC="$out/gray_spread_even/gray_spread_case.sdc" \
   OUT="$out/gray_spread_pointers" $openroad_run "$project/scripts/gray_spread.tcl"
 
+# SCAN MUX PROOF
+# The kit's scan flops pass; a flop whose D reaches the state with SE at 1, an expression that
+# does not parse and a missing file fail.
+seq_libs=()
+for vt in LVT RVT SLVT; do
+  for corner in SS TT FF; do
+    seq_libs+=("${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib")
+  done
+done
+expect pass scan_mux_kit "$out/scan_mux_kit/scan_mux_proof.result" \
+  python3 "$project/scripts/scan_mux_proof.py" --out "$out/scan_mux_kit" "${seq_libs[@]}"
+expect fail scan_mux_d_through "$out/scan_mux_d_through/scan_mux_proof.result" \
+  python3 "$project/scripts/scan_mux_proof.py" --out "$out/scan_mux_d_through" "$cases/scan_mux/d_through.lib"
+expect fail scan_mux_garbled "$out/scan_mux_garbled/scan_mux_proof.result" \
+  python3 "$project/scripts/scan_mux_proof.py" --out "$out/scan_mux_garbled" "$cases/scan_mux/garbled.lib"
+expect fail scan_mux_missing "$out/scan_mux_missing/scan_mux_proof.result" \
+  python3 "$project/scripts/scan_mux_proof.py" --out "$out/scan_mux_missing" "$cases/scan_mux/missing.lib"
+
 echo "selftest: $passed passed, $failed failed"
 printf 'check = selftest\nstatus = %s\npassed = %d\nfailed = %d\n' \
   "$([[ $failed -eq 0 ]] && echo pass || echo fail)" "$passed" "$failed" >"$out/selftest.result"
