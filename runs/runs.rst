@@ -3,7 +3,7 @@ Flow runs
 =========
 
 Each run was made with the flow's Makefile at the commit named, r01 and r02 on four threads and
-r03 to r06 on eight and r07 and r08 on twelve, from a clean build folder or, where the record says so, from the
+r03 to r06 on eight and r07 to r10 on twelve, from a clean build folder or, where the record says so, from the
 synthesis of r01. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty.
 Before the clock tree the clocks are ideal and the parasitics are placement estimates.
 
@@ -19,6 +19,8 @@ r05    1d47594  GRT, stopped  +0.0 ps CTS   not reported   n/a       +5.0 ps    
 r06    0d2650d  routed, GDS   +23.5 ps SS   +23.5 ps SS    0.0 ps    -1.7 ps    0           0        83,305 cells, SLVT 11.81%
 r07    f08ba47  ECO, stopped  +23.5 ps WC   +23.5 ps WC    n/a       +3.0 ps    0           0        r06 up to global route; ECO passes
 r08    b02114c  routed       +53.5 ps SS   +53.5 ps SS    0.0 ps    -2.6 ps    0           0        layer adjustments; route 1 h 38 min
+r09    cda9b40  signoff       +25.1 ps SS   +25.1 ps SS    0.0 ps    +0.9 ps    0           0        83,162 cells, SLVT 11.83%; route 1 h 6 min
+r10    8fa44db  signoff       +25.1 ps SS   +25.1 ps SS    0.0 ps    +0.9 ps    0           0        release run; SIGNOFF PASS; equal to r09
 =====  =======  ============  ============  =============  ========  =========  ==========  ======  =====================================
 
 WNS and hold in the flow columns are the flow's own repair figures over both corners at once
@@ -41,7 +43,16 @@ to the clock tree come from a clean checkout of the parent commit, whose inputs 
 the same. Its WNS and hold columns are sign-off's on the routed database before the ECO stage, worst
 over modes and corners (hold -2.6 ps in shift at FF).
 
+r09 is ``make signoff`` from a fresh clone (runs/r09_closure.rst), fast-forwarded before its tree
+stage to the commit named, so every stage read that commit's files. Its WNS and hold columns are
+sign-off's on the handed-off (ECO) database, worst over modes and corners (hold +0.9 ps in shift
+at FF); every sign-off check passed there but for three pending rows that had nothing left under
+them.
+
+r10 is the release run, ``make signoff`` from a clean checkout of the commit named
+(runs/r10_release.rst): SIGNOFF PASS, every own check passing, and every sign-off figure but one simulation time equal to r09's.
+
 Records: r01_placement.rst, r02_cts_attempt.rst, r03_upright_queues.rst, r04_routed.rst,
 r05_tree_trials.rst (the tree alone on r04's placement), r05_r06_closure.rst, eco_r04_trial.rst
 (the ECO stage on r04's database), r06_eco.rst (the ECO passes and a tree trial on r06),
-r07_release.rst, r08_closure.rst.
+r07_release.rst, r08_closure.rst, r09_closure.rst, r10_release.rst.
