@@ -86,7 +86,7 @@ Entries that needed a clock tree or routing name the run that measured them.
      - medium
      - With the OCCs at the south pins, 170 ps of OCC and gate cells and about 300 ps of tree exceeded the 420 ps insertion.
      - 100 ps of trunk, 90 ps of OCC and 230 ps of tree, fastest Vt on the clock path, trunk on M5 and M7, each OCC at the centre of its sinks, and a trial tree before routing.
-     - ``clock_tree.tcl`` after clock tree synthesis and on the routed design. Run r04, routed: 402.5 ps in func and 421.6 ps in shift in the core domain, over the budget. With the gated branches balanced (run r06), 387.2 and 408.4 ps after the tree on placement parasitics
+     - ``clock_tree.tcl`` after clock tree synthesis and on the routed design. Run r04, routed: 402.5 ps in func and 421.6 ps in shift in the core domain, over the budget. With the gated branches balanced (run r06), 387.2 and 408.4 ps after the tree on placement parasitics. Handed-off database of run r10 (runs/r10_release.rst), with the flow's SPEF: 380.1 ps in func and 396.1 ps in shift, core skew 50.9 ps
    * - R12
      - medium
      - Turned queue macros have north-south M4 supply bars, parallel to M5, so an M5 strap might touch none of them.
@@ -101,7 +101,7 @@ Entries that needed a clock tree or routing name the run that measured them.
      - medium
      - A 0.8333 ns bound on the Gray pointers, with 80 ps of clock skew at each end, allowed about 920 ps of spread between bits.
      - The Gray bits are bound at 0.6 ns, and an own script checks their spread with clock latency.
-     - ``gray_spread.tcl`` on the routed design of run r04 with its SPEF: 16 of 16 pointers within one egress period, 142.7 ps of spread at worst
+     - ``gray_spread.tcl`` on the routed design of run r04 with its SPEF: 16 of 16 pointers within one egress period, 142.7 ps of spread at worst; on the handed-off database of run r10, 219.9 ps at worst
    * - R15
      - medium
      - ``cells`` = 100000 is twice the 50,000 estimate, so the size check passes up to 150,000 synthesized cells.

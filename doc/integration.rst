@@ -78,33 +78,32 @@ constraints at that corner, without drivers, and must agree within 5 ps or 2%.
 ``make views-bad`` shows the read-back failing on an abstract with a pin on the
 wrong side and on a Liberty file without a clock pin.
 
-On run r04 the read-back passed 68 items and failed 3. The probed ports are
-``in_valid`` and ``out0_valid`` in func, ``scan_in[0]`` and ``scan_out[0]`` in
-shift, and ``test_capture`` and ``bus_out_valid`` in capture. None of their
-paths passes a register file. Figures in ps, for the flat block at sign-off and
-for the view:
+On run r10's handed-off database the read-back passed 71 of 71 items
+(runs/r10_release.rst). The probed ports are ``in_valid`` and ``out0_valid`` in func,
+``scan_in[0]`` and ``scan_out[0]`` in shift, and ``test_capture`` and
+``bus_out_valid`` in capture. None of their paths passes a register file.
+Figures in ps, for the flat block at sign-off and for the view:
 
 =======  ======  ============  ===========  ======================  =====================
 Mode     Corner  Setup, block  Setup, view  Clock-to-output, block  Clock-to-output, view
 =======  ======  ============  ===========  ======================  =====================
-func     SS      -50.1         -50.1        491.6                   489.7
-func     FF      -78.1         -78.1        296.5                   295.4
-func     TT      -65.7         -65.7        366.7                   365.3
-shift    SS      -168.8        -233.7       580.2                   578.1
-shift    FF      -101.7        -152.0       353.5                   352.2
-shift    TT      -125.3        -182.0       434.8                   433.3
-capture  SS      -160.9        -160.9       541.6                   537.1
-capture  FF      -131.3        -131.3       322.4                   319.1
-capture  TT      -142.9        -142.9       401.9                   398.3
+func     SS      -142.5        -142.5       479.3                   477.3
+func     FF      -116.4        -116.4       290.4                   289.2
+func     TT      -125.7        -125.7       358.4                   356.9
+shift    SS      -96.9         -96.9        566.9                   565.2
+shift    FF      -84.3         -84.3        335.6                   334.5
+shift    TT      -90.0         -90.0        419.1                   417.8
+capture  SS      70.2          70.2         499.4                   497.5
+capture  FF      -25.3         -25.3        296.3                   295.2
+capture  TT      7.1           7.1          368.5                   367.1
 =======  ======  ============  ===========  ======================  =====================
 
-The three misses are the shift setup of ``scan_in[0]``. In r04 the scan input
-buffers are named ``scan_in[N]_scan_buffer``, and OpenROAD matches neither the
-SPEF nor the SDF entries of names with brackets. Their nets therefore have no
-parasitics in the views, which are written from the database, while the
-read-back times the netlist, where they match. The view is 50 to 65 ps
-optimistic there. Timed without derates, the block's figures are 12 to 28 ps
-lower, which is the share of the OCV that the views carry.
+Timed without derates, the block's setup figures are 12 to 33 ps lower
+and its clock-to-output 14 to 27 ps lower, which is the share of the OCV
+that the views carry. Run r04's read-back failed 3 items, the
+shift setup of ``scan_in[0]``, whose buffer names held brackets that OpenROAD
+matched in neither the SPEF nor the SDF. On r10 view and block agree there to
+0.1 ps.
 
 Clocks
 ======
@@ -116,31 +115,30 @@ Clocks
   the chip tree can balance the block with the merge block and the fabric.
 
 Insertion (latest sink) and skew per domain, mode and corner, late derate, from
-``scripts/clock_tree.tcl`` with the flow's SPEF of run r08's routed database
-before the ECO stage (runs/r08_closure.rst), in ps. The insertion budget and the
-skew limit hold at SS; TT and FF are given for balancing the chip's tree.
+``scripts/clock_tree.tcl`` with the flow's SPEF of run r10's handed-off database
+(runs/r10_release.rst), in ps. The insertion budget and the skew limit hold at SS; TT and
+FF are given for balancing the chip's tree.
 
 =======  ======  ===============  ===============  ===============
 Mode     Corner  core             egress           register
 =======  ======  ===============  ===============  ===============
-func     SS      388.6, 57.8      386.9, 57.6      223.1, 25.6
-func     TT      300.0, 49.3      296.9, 50.5      168.1, 20.2
-func     FF      254.0, 47.1      250.8, 49.2      138.5, 17.2
-capture  SS      388.6, 57.8      386.9, 57.6      263.2, 25.6
-capture  TT      300.0, 49.3      296.9, 50.5      196.6, 20.2
-capture  FF      254.0, 47.1      250.8, 49.2      160.5, 17.2
-shift    SS      404.9, 57.8      379.6, 57.6      263.2, 25.6
-shift    TT      311.9, 49.3      291.3, 50.5      196.6, 20.2
-shift    FF      263.5, 47.1      245.5, 49.2      160.5, 17.2
+func     SS      380.1, 50.9      384.2, 57.1      224.5, 26.2
+func     TT      290.6, 41.9      297.2, 52.8      169.3, 20.7
+func     FF      244.5, 38.6      252.5, 52.5      139.6, 17.7
+capture  SS      380.1, 50.9      384.2, 57.1      263.9, 26.2
+capture  TT      290.6, 41.9      297.2, 52.8      197.2, 20.7
+capture  FF      244.5, 38.6      252.5, 52.5      161.2, 17.7
+shift    SS      396.1, 50.9      377.2, 57.1      263.9, 26.2
+shift    TT      302.3, 41.9      291.8, 52.8      197.2, 20.7
+shift    FF      253.9, 38.6      247.2, 52.5      161.2, 17.7
 =======  ======  ===============  ===============  ===============
 
 In shift mode every domain runs on scan_clk; in capture mode the register domain
 does. The mean clock arrival at the registers that face the ports, which the
 port budgets count from, was in sign-off's clocks check on the same database
-(ns, SS / TT / FF): core_clk 0.327 / 0.248 / 0.207, egr_clk 0.324 / 0.244 /
-0.201, hclk 0.196 / 0.147 / 0.121 in func, and scan_clk 0.336 / 0.255 / 0.211 in
-shift. The ECO stage moves one leaf and balances the gated branches again; the
-figures of the handed-off database replace these.
+(ns, SS / TT / FF): core_clk 0.326 / 0.247 / 0.206, egr_clk 0.322 / 0.243 /
+0.201, hclk 0.196 / 0.147 / 0.121 in func, and scan_clk 0.335 / 0.254 / 0.211 in
+shift. The worst clock-pin slew at TT was 56.5 ps, against 60 ps.
 
 - scan_clk may be stopped in func, as the func constraints assume. In test all
   four clocks run.
@@ -211,27 +209,25 @@ of the Gotland-LB interface, section Test mode. In order:
    waits 8 scan_clk cycles.
 
 ``scripts/occ_sim.sh`` simulates both OCCs on a netlist with every clock
-running and the tester following these steps. On run r08's routed netlist,
-before the ECO stage (runs/r08_closure.rst), it passed 18 of 18 items, with the
-same figures as on r04's: every PLL pulse whole in function mode (100 of core_clk
-and 119 of egr_clk in 100 ns, before entry and again after exit), the PLL
-branches closed 2.4 ns (OCC A) and 1.3 ns (OCC B) after ``test_mode`` rose, 144
-scan_clk pulses and no PLL pulse in 6 shifts, and in each of 4 captures two
-pulses per OCC, 0.500 ns high with 0.500 ns between on core_clk and 0.417 ns
-on egr_clk, with 596 and 684 pulses whole and known over the run. The run on
-the handed-off netlist, after the ECO stage, replaces these figures.
+running and the tester following these steps. On run r10's handed-off netlist
+(runs/r10_release.rst) it passed 18 of 18 items: every PLL pulse whole in function mode
+(100 of core_clk and 119 of egr_clk in 100 ns, before entry and again after
+exit), the PLL branches closed 2.4 ns (OCC A) and 1.3 ns (OCC B) after
+``test_mode`` rose, 144 scan_clk pulses and no PLL pulse in 6 shifts, and in each
+of 4 captures two pulses per OCC, 0.500 ns high with 0.500 ns between on core_clk
+and 0.417 ns on egr_clk, with 596 and 684 pulses whole and known over the run.
+These are the figures of r04's and r08's routed netlists too.
 
 Power
 =====
 
 On the workload of the testbench (``+test=workload``, 19.4 us in func mode at
-TT) sign-off gave 129.8 mW: 89.6 mW in the register files, by their typical
-view and 3 mW each (an estimate), 17.7 mW in the clock tree, 15.8 mW in the
-other sequential cells and 6.8 mW in combinational cells, 1.6 mW of it leakage.
-The static drop was 1.08% on VSS and 1.07% on VDD, fed from the M7 supply
-pins. Both figures are from run r08's routed database before the ECO stage
-(r06's were the same to 0.1 mW and 0.01%), and the drop rests on the register
-files' estimated power. The block's drop is
+TT) sign-off gave 129.8 mW on run r10's handed-off database: 89.6 mW in the
+register files, by their typical view and 3 mW each (an estimate), 17.7 mW in
+the clock tree, 15.7 mW in the other sequential cells and 6.8 mW in
+combinational cells, 1.6 mW of it leakage. The static drop was 1.08% at worst,
+fed from the M7 supply pins; it rests on the register files' estimated power.
+The block's drop is
 held to 3% per rail from its M7 supply pins. The chip grid's drop to those pins
 adds to the block's, so it must fit within the chip level's share of the
 limit.

@@ -9,30 +9,23 @@ block in two register stages. The block is one flat level, `gotland_lb`, in ASAP
 `fakeregfile_128x64` macros, built with OpenROAD-flow-scripts and our own Tcl hooks, to be signed off
 in the modes `func`, `shift` and `capture`.
 
-![Routed design, run r08](runs/r08_routed_small.png)
+![Routed design, run r10](runs/r10_routed_small.png)
 
-The design is **not signed off**, and release 1.0 is not made. RTL freeze is declared at commit
-4e368bc (doc/plan.rst, section RTL freeze). Run r04 was the first routed database, and its full
-`signoff run` ended SIGNOFF FAIL; each class of its misses now has a fix at its cause
-(runs/r05_r06_closure.rst). Run r06 routed the frozen RTL with no router violation. Its detailed
-routing took 2 to 3 hours, too long for `make signoff` to end in the time that a run has here
-(r07, runs/r07_release.rst).
+**Status: signed off, release 1.0 at commit 8fa44db.** The release run r10, `make signoff` from
+a clean checkout of 8fa44db with an empty build folder (2 h 21 min on twelve threads), ends
+**SIGNOFF PASS** for gotland_lb in the modes func, shift and capture at SS, TT and FF, with every
+own check passing and the hand-off views built and read back (runs/r10_release.rst).
+`signoff run --release` on the same database: SIGNOFF PASS (28 passed, the run record compared within its 2% on 20 of 20 figures). Later commits add the records and the
+proof behind one timing exception: a script with its self-test cases, `make scan-mux-proof` in
+`final-checks`, and a comment in `constraints/shift.sdc`. None of them changes a command of the
+flow or of sign-off.
 
-Run r08 (flow of commit b02114c, runs/r08_closure.rst) routes with global-routing layer
-adjustments that keep M2 and M3 freer. Its detailed routing took 1 hour 38 minutes. Its routed
-database, before the ECO stage, passes setup in every mode and corner (+53.5 ps at SS), core skew
-(57.8 ps) and core insertion (388.6 ps in func, 404.9 ps in shift). Sign-off finds two misses
-there:
-- hold at FF by 1.9 ps (func, capture) and 2.6 ps (shift), on 4 and 26 endpoints;
-- clock-pin slew at TT of 63.7 ps on 5 pins of one leaf.
-
-A full `signoff run` on that routed database ends SIGNOFF OPEN: 26 checks pass (DRC, LVS,
-routing, electrical, power, IR drop, the RTL comparison and the netlist bench among them), and
-slack, clocks and the run record stay open. The own checks pass on it too. The ECO stage repairs
-both misses on its own estimates (hold +3.0 ps at FF in every mode, 53.9 ps at the worst clock pin
-at WC), but its reroute of the whole block stopped twice on pins that no pass had touched
-(DRT-1231) and was stopped in its third attempt. No ECO database exists yet, so every open item
-stays in `signoff/pending`.
+The closure since the first routed database (r04, SIGNOFF FAIL) is recorded run by run in
+`runs/`: each class of r04's misses fixed at its cause (r05, r06), global-routing layer
+adjustments that halved detailed routing (r08), and in r09 the last two misses: the clock tree
+stage now places far clock leaves at their registers, and the post-route ECO repairs small hold
+misses by swapping cells to a slower threshold-voltage flavour, which keeps every outline and
+pin, so the router runs once (runs/r09_closure.rst).
 
 ## Targets and results
 
@@ -46,79 +39,69 @@ stays in `signoff/pending`.
 | Line and branch coverage of the RTL | >= 90% each | 100% lines, 99.8% branches | make coverage |
 | Mutants caught, all modules | >= 85% of 30 | 93% (28 of 30) | signoff mutants |
 | Mutants caught, control logic | >= 70% of 20 | 95% (19 of 20) | signoff mutants |
-| Bench on the routed, stitched netlist | every run passes | 11 of 11 bench runs on the synthesized and 11 of 11 on the routed netlist, each from four start states | r08 before the ECO, signoff gatesim |
-| Setup, func, SS / TT / FF | >= 0 | +53.5 / +212.3 / +261.1 ps | r08 before the ECO, signoff slack |
-| Setup, capture, SS / TT / FF | >= 0 | +53.5 / +212.3 / +261.1 ps | r08 before the ECO, signoff slack |
-| Setup, shift, SS / TT / FF | >= 0 | +56.9 / +300.0 / +417.3 ps | r08 before the ECO, signoff slack |
-| Hold, func / capture / shift, worst at FF | >= 0 | -1.9 / -1.9 / -2.6 ps on 4 / 4 / 26 endpoints (open; r06: -0.7 / -0.7 / -1.7) | r08 before the ECO, signoff slack |
-| Hold after the ECO's repair passes, before reroute | >= 0 | +3.0 ps at BC in every mode (estimate of the stage) | r08, flow/eco.tcl log (runs/r08_closure.rst) |
-| Slew | Liberty's and the SDC's | none over 320 ps, worst 285.1 ps at SS (r04: 87 pins) | r08 before the ECO, signoff electrical |
-| Clock-pin slew at TT | <= 60 ps | 63.7 ps on 5 pins of one leaf (open; r06: 79.9 ps on 56); 53.9 ps at WC after the ECO's passes, before reroute (estimate of the stage) | r08 before the ECO, signoff clocks; r08, flow/eco.tcl log |
-| Insertion delay, core, func / shift | <= 420 ps | 388.6 / 404.9 ps (r06: 415.9 / 431.5) | r08 before the ECO, scripts/clock_tree.tcl, SPEF |
-| Insertion delay, egress and register | <= 420 ps | egress 386.9, register 263.2 ps at worst | r08 before the ECO, scripts/clock_tree.tcl, SPEF |
-| Skew per domain | <= 80 ps | core 57.8 (r06: 88.7), egress 57.6, register 25.6 ps | r08 before the ECO, scripts/clock_tree.tcl, SPEF |
-| RTL comparison of the netlist | every register matches | 1,116 outputs proved equal; 18,000 of 18,028 registers' next states proved, the other 28 equal over 64 random runs of 20,000 cycles (r04: 81 registers differed) | r08 before the ECO, signoff rtl |
-| Power on the workload | reported | 129.8 mW at TT, 89.6 mW of it the register files (estimate) | r08 before the ECO, signoff power |
-| Static IR drop per rail | <= 3% | 1.08% VSS, 1.07% VDD (estimate, register files at 3 mW) | r08 before the ECO, signoff ir |
-| SLVT share | <= 32% of cells | 11.84% (9,838 of 83,126) | r08 before the ECO, scripts/slvt_share.tcl |
-| Router violations, DRC, LVS | 0; no error beyond a stock block's | 0; routing, DRC (65 of 325 windows sampled) and LVS (metal traced to the cells' pins) pass | r08 before the ECO, signoff routing, drc, lvs |
-| Global-route overflow | 0 | 0 (866,610 um of wire) | r08 (r05 overflowed, runs/r05_r06_closure.rst) |
-| Utilization at the floorplan | 48% | 48.6% (flops at SDFH area) | r06, scripts/check_floorplan.tcl |
+| Bench on the routed, stitched netlist | every run passes | 11 of 11 bench runs on the synthesized and 11 of 11 on the routed netlist, each from four start states | r10, signoff gatesim |
+| Setup, func, SS / TT / FF | >= 0 | +25.1 / +208.8 / +258.9 ps | r10, signoff slack |
+| Setup, capture, SS / TT / FF | >= 0 | +25.1 / +208.8 / +258.9 ps | r10, signoff slack |
+| Setup, shift, SS / TT / FF | >= 0 | +27.3 / +277.5 / +397.4 ps | r10, signoff slack |
+| Hold, func / capture / shift, SS / TT / FF | >= 0 | func and capture +4.8 / +3.8 / +3.0 ps, shift +4.8 / +3.8 / +0.9 ps (r08 before its ECO: -2.6 ps) | r10, signoff slack |
+| Slew | Liberty's and the SDC's | none over its limit | r10, signoff electrical |
+| Clock-pin slew at TT | <= 60 ps | 56.5 ps at worst (r08: 63.7 ps) | r10, signoff clocks |
+| Insertion delay, core, func / shift | <= 420 ps | 380.1 / 396.1 ps | r10, scripts/clock_tree.tcl, SPEF |
+| Insertion delay, egress and register | <= 420 ps | egress 384.2, register 263.9 ps at worst | r10, scripts/clock_tree.tcl, SPEF |
+| Skew per domain | <= 80 ps | core 50.9, egress 57.1, register 26.2 ps | r10, scripts/clock_tree.tcl, SPEF |
+| RTL comparison of the netlist | every register matches | passes; 28 of 56,604 compare points rest on 20,000 random cycles, not a proof | r10, signoff rtl |
+| Power on the workload | reported | 129.8 mW at TT, 89.6 mW of it the register files (estimate) | r10, signoff power |
+| Static IR drop per rail | <= 3% | 1.08% at worst (estimate, register files at 3 mW) | r10, signoff ir |
+| SLVT share | <= 32% of cells | 11.83% (9,842 of 83,162) | r10, scripts/slvt_share.tcl |
+| Router violations, DRC, LVS | 0; no error beyond a stock block's | 0; routing, DRC (65 of 325 windows sampled) and LVS (metal traced to the cells' pins) pass | r10, signoff routing, drc, lvs |
+| Global-route overflow | 0 | 0 (866,543 um of wire) | r10 |
+| Utilization at the floorplan | 48% | 48.6% (flops at SDFH area) | r10, scripts/check_floorplan.tcl |
 | Die area | <= 31,000 um2 | 30,999.0 um2, 249.048 x 124.470 um, frozen in the settings | scripts/check_floorplan.tcl |
-| Placed cells | about 50,000 planned | 83,126 standard cells placed, 55.5% utilization | r08, signoff size |
-| Scan chains | 16, one domain each | 16 (12 core, 3 egress, 1 hclk), shift simulated through all (33 of 33) | r08 before the ECO, scripts/scan_shift.sh on the routed netlist |
-| OCC pulses | exactly 2 per trigger, none under scan_en, none cut | 18 of 18 | r08 before the ECO, scripts/occ_sim.sh on the routed netlist |
-| No control output unknown after reset | four-state | 45 of 45 (scan_out held low outside test mode) | r08 before the ECO, scripts/four_state.sh on the routed netlist |
-| Gray pointer bit-to-bit spread | <= one egress period | 217.8 ps worst | r08 before the ECO, scripts/gray_spread.tcl, SPEF |
+| Placed cells | about 50,000 planned | 83,162 standard cells placed, 55.5% utilization | r10, signoff size |
+| Scan chains | 16, one domain each | 16 (12 core, 3 egress, 1 hclk), shift simulated through all (33 of 33) | r10, scripts/scan_shift.sh on the routed netlist |
+| OCC pulses | exactly 2 per trigger, none under scan_en, none cut | 18 of 18 | r10, scripts/occ_sim.sh on the routed netlist |
+| No control output unknown after reset | four-state | 45 of 45 (scan_out held low outside test mode) | r10, scripts/four_state.sh on the routed netlist |
+| Gray pointer bit-to-bit spread | <= one egress period | 219.9 ps worst | r10, scripts/gray_spread.tcl, SPEF |
 | Ordering rules, Murphi | no error | 7 checked runs pass; every broken variant caught | make model |
 
 Figures that rest on a macro path use the macro's typical-only view with a 10% derate and are
-estimates. The flow figures count both corners at once with the flow's own parasitics; the
-sign-off figures are per mode and corner with extracted parasitics.
+estimates. Sign-off figures are per mode and corner with extracted parasitics;
+the own checks time with the flow's SPEF of the same database.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the frozen RTL and outline, the self-checking testbench and its
-reference model with coverage in CI, the mutant bars, the Murphi models, the constraints of the
-three modes with their crossings, the flow to a routed database and GDS with scan stitched, and the
-hand-off view scripts with their read-back (`make views`, `make views-check`; doc/integration.rst).
-Since r04, and each shown by its own run or check:
+Closed, each shown by run r10 from a clean checkout:
 
-- the flow SDC carries shift-mode budgets on every port and the capture mode's reference for
-  `test_capture`, so the flow sees the hold paths that only those modes had;
-- repair aims 20% inside the slew and capacitance limits and buffers long nets;
-- the gated clock branches are balanced after the tree and the leaf drivers sized
-  (runs/r05_tree_trials.rst);
-- synthesis keeps the AHB slave's state encoding, and the netlist now matches the RTL;
-- `scan_out` is held low outside test mode, and the test-mode bench run resets every domain after
-  shifting, as the interface now states;
-- the die and core are fixed settings, held by the floorplan check;
-- the bus stage boxes are less dense, after run r05 overflowed there in global routing.
+- every check of `signoff run`: SIGNOFF PASS, and the figures that its `--record` wrote equal
+  those committed in runs/signoff.csv; `signoff run --release`: SIGNOFF PASS (28 passed, the run record compared within its 2% on 20 of 20 figures);
+- every own check: scan shift through all 16 chains, four-state after reset on the synthesized and
+  routed netlists, OCC pulses on both, SLVT share, insertion and skew per domain, mode and corner,
+  Gray pointer spread, the floorplan check, and the proof behind shift mode's scan-flop hold
+  exception (doc/verification.rst, section Timing exceptions);
+- the hand-off views (`make views`): GDS, LEF, netlist, SPEF per corner, SDC per mode and Liberty
+  per mode at SS, TT and FF, each Liberty file written in a session with one corner loaded, from
+  constraints without drivers and loads; their read-back passes 71 of 71 items
+  (doc/integration.rst);
+- the findings K1 to K9 of the review of r04: the flow constraints see the mode-only hold paths,
+  slew is repaired with margin and after routing, clock-gate and far clock leaves are sized and
+  placed in the tree stage (56.5 ps at TT at worst), core skew and insertion have margin
+  (50.9 ps, 396.1 ps in shift), the RTL comparison matches, the outline is frozen in the
+  settings, power and IR drop are measured, the test-mode bench run follows the interface, and
+  `scan_out` is held low outside test mode.
 
-Since r06, and each shown by run r08 (runs/r08_closure.rst):
+Open, or resting on something weaker than a sign-off check:
 
-- global routing keeps M2 and M3 freer (layer adjustments 0.65 and 0.5, 0.15 and 0.1 above),
-  which took detailed routing from 2 to 3 hours to 1 hour 38 minutes and put the clock tree's
-  wires on lower-resistance layers; core skew and insertion now pass on the routed database
-  before any ECO.
-
-Open (hold, clock-pin slew and the record are rows of `signoff/pending`):
-
-- hold at FF, by 1.9 to 2.6 ps on r08's routed database before the ECO (4 endpoints in func and
-  capture, 26 in shift); the ECO's passes take every mode to +3.0 ps on their estimate;
-- clock-pin slew at TT, 63.7 ps on the 5 pins of one leaf whose buffer sat 71 um from most of
-  its sinks; the ECO moves that leaf to its sinks (53.9 ps at WC on its estimate);
-- the ECO's reroute: on r08 the router, run over the whole block after the passes, stopped twice
-  with DRT-1231 on flops' scan enable pins that no pass had touched, about 40 minutes into each
-  attempt (runs/r08_closure.rst, section ECO stage: reroute); the next run moves the leaf
-  placement and the hold repair ahead of detailed routing instead;
-- the run record (runs/signoff.csv), a sign-off verdict on the database that is handed off, and
-  the release run with its views: `make signoff` from a clean checkout has not yet run to its end;
-- three mutants that no test within the interface's protocol can catch (doc/verification.rst).
-
-Closed on r06 and dropped from `signoff/pending`: output hold, slew, parasitics, power and IR drop,
-the RTL comparison, the test-mode bench run and `scan_out` in the four-state check. Closed on r08:
-core skew and shift-mode core insertion.
+- three mutants that no test within the interface's test-mode protocol can catch (5, 12, 92;
+  doc/verification.rst, section Mutants);
+- every figure through a register file rests on its typical-only view with a 10% derate, so power,
+  IR drop and those paths are estimates;
+- sign-off's RTL comparison rests 28 of its 56,604 compare points on 20,000 random cycles, and its
+  DRC samples 65 of the die's 325 windows; both are the command's own notes;
+- the hand-off LEF and Liberty are not committed, so no `[[rebuilt]]` entry holds them;
+- the ECO stage's path for cell edits and a reroute was not needed in r10 and is untested since
+  r08, where the router stopped with DRT-1231 (runs/r08_closure.rst);
+- setup at SS fell from +53.5 ps (r08) to +25.1 ps, on an egress reset path; its cause was not
+  looked into.
 
 ## Tools
 
@@ -136,9 +119,9 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and, for `make model`, the Debian p
 | `make place` | synthesis, floorplan, grid, scan swap and stitch, placement (`build/orfs`) |
 | `make place-check`, `make check-floorplan`, `make early` | checks of the placed design |
 | `make cts`, `make route`, `make final` | clock tree, routing, then fill, extraction, netlist and GDS |
-| `make eco` | post-route hold, slew and clock-leaf repair in each mode, reroute, report and GDS |
+| `make eco` | post-route repair in each mode: hold by Vt-flavour swaps first, then, only if anything is left, cell edits and a reroute; report and GDS |
 | `make views`, `make views-check` | hand-off views into `build/views`, and their read-back |
-| `make final-checks` | own checks on the synthesized and routed netlists |
+| `make final-checks` | own checks on the synthesized and routed netlists, and the proof behind shift mode's scan-flop hold exception (`make scan-mux-proof`) |
 | `make signoff` | everything from a clean checkout: flow to GDS, ECO, own checks, `signoff run`, views |
 | `make model` | the Murphi models (outside CI) |
 
@@ -147,5 +130,9 @@ after another; `make signoff` then runs the own checks, the sign-off command and
 side. Make builds a stage again only when its inputs are newer, so after a change to a flow file,
 rebuild from the stage that reads it.
 
-The figures above come from the runs named in each row, made with the flow of the commits given in
-runs/runs.rst (r08: commit b02114c, with the TT and FF clock-tree figures from the check of commit 9804606); the bench, coverage and mutant figures are those of CI at commit 40b69e8.
+Every figure in the tables comes from run r10 (commit 8fa44db; runs/r10_release.rst), which
+repeated r09 (commit cda9b40, runs/r09_closure.rst) figure for figure, except these: the
+throughput, latency and credit rows are the bench figures of r10's sign-off run and of CI; line
+and branch coverage is `make coverage` in CI at commit 40b69e8; the Murphi row is `make model`.
+Building the views: `make views` after `make eco` (or `make signoff`, which builds them last)
+writes them into `build/views`, and `make views-check` reads them back.
