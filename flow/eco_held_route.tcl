@@ -163,11 +163,42 @@ proc eco_held_check {round boxes margin} {
   global block work openroad threads script_dir
   set folder $work/round$round
   set names [dict create]
-  set stream [open $folder/boxes.txt w]
+  set areas {}
   dict for {net box} $boxes {
     dict set names [$net getName] $net
     lassign $box x1 y1 x2 y2
-    puts $stream "[expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]"
+    lappend areas [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+      [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  }
+
+  # Boxes that overlap are checked as one while the union stays within 50 um a side, since
+  # each box costs the checker about 5 s to set up.
+  set limit [expr {50 * [$block getDbUnitsPerMicron]}]
+  set merged {}
+  foreach area $areas {
+    set joined 1
+    while {$joined} {
+      set joined 0
+      for {set index 0} {$index < [llength $merged]} {incr index} {
+        lassign $area x1 y1 x2 y2
+        lassign [lindex $merged $index] u1 v1 u2 v2
+        set union [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] \
+          [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
+        if {$x1 <= $u2 && $u1 <= $x2 && $y1 <= $v2 && $v1 <= $y2
+            && [lindex $union 2] - [lindex $union 0] <= $limit
+            && [lindex $union 3] - [lindex $union 1] <= $limit} {
+          set area $union
+          set merged [lreplace $merged $index $index]
+          set joined 1
+          break
+        }
+      }
+    }
+    lappend merged $area
+  }
+  set stream [open $folder/boxes.txt w]
+  foreach area $merged {
+    puts $stream [join $area " "]
   }
   close $stream
   set ::env(ECO_HELD_DEF) $folder/output.def
@@ -214,7 +245,9 @@ proc eco_held_check {round boxes margin} {
 # obstruction over each marker in the scratch session only. The other routed nets are held by
 # then. A marker at a pin can stay through such rounds, since the pin's access points are fixed:
 # with ECO_HELD_RELEASE = 1 the last round also routes the held nets that the markers name,
-# which are listed, and the output then differs from the input on those nets too.
+# which are listed, and the output then differs from the input on those nets too. One further
+# round cleared both faults of a 26-net trial. On the 115 nets of the 1.1 patch the three rounds
+# left 45, 26 and 25 markers, so a change that dense does not converge here.
 set margin [expr {[$block getDbUnitsPerMicron]}]
 set rounds [expr {[info exists ::env(ECO_HELD_ROUNDS)] ? $::env(ECO_HELD_ROUNDS) : 3}]
 set release [expr {[info exists ::env(ECO_HELD_RELEASE)] && $::env(ECO_HELD_RELEASE)}]

@@ -16,7 +16,9 @@ close $stream
 # HELD NETS AS SPECIAL WIRING
 # Every net that keeps its wires becomes a special net with the same shapes, so the router takes
 # them as fixed metal and neither rips nor reroutes them. Segments and vias come from odb's path
-# shapes, and the router's patches from the DEF.
+# shapes, and the router's patches from the DEF. Held nets left regular without guides instead
+# were not rerouted either, but the router then carried them through every iteration: on the
+# trial it took 31 min and 36 GB, ended at 70 violations and left 8 of 26 nets without wires.
 set start [clock seconds]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -62,7 +64,8 @@ foreach net [$block getNets] {
 set stream [open $::env(ECO_HELD_PATCHES)]
 while {[gets $stream line] >= 0} {
   lassign [regexp -all -inline {\S+} $line] name layer x1 y1 x2 y2
-  odb::dbSBox_create [[$block findNet $name] getFirstSWire] [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+  odb::dbSBox_create [[$block findNet $name] getFirstSWire] [$tech findLayer $layer] \
+    $x1 $y1 $x2 $y2 NONE
   incr boxes
 }
 close $stream
@@ -91,8 +94,8 @@ while {[gets $stream line] >= 0} {
 close $stream
 
 # GLOBAL ROUTING
-# Held wires fill much of the capacity that the global router sees, so it may report overflow
-# where the detailed router still finds room.
+# Only the listed nets are regular, so only they get guides. A congested spot among held wires
+# must not stop the round, since the detailed router and the check after it judge the result.
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -verbose \
   -congestion_report_file $::env(ECO_HELD_FOLDER)/congestion.rpt
