@@ -9,7 +9,7 @@ BUILD   := build
 export TMPDIR := /tmp
 
 .PHONY: help model bench ci-bench coverage coverage-bad early check-floorplan check-floorplan-bad \
-	selftest four-state occ-sim scan-shift slvt scan-mux-proof ci ci-flow final-checks signoff \
+	selftest four-state occ-sim scan-shift slvt scan-mux-proof ci ci-flow final-checks signoff equiv-rest \
 	final-four-state final-occ-sim final-scan-shift final-slvt final-clock-tree final-gray-spread \
 	final-floorplan base patch
 
@@ -115,7 +115,7 @@ final-floorplan: base
 	RESULTS=$(BASE_RESULTS)/base $(OPENROAD) scripts/check_floorplan.tcl
 
 FINAL_CHECKS = final-four-state final-occ-sim final-scan-shift final-slvt final-clock-tree final-gray-spread \
-	final-floorplan
+	final-floorplan patch-bad
 
 final-checks: patch
 	$(MAKE) -k $(FINAL_CHECKS) four-state occ-sim scan-mux-proof
@@ -137,6 +137,13 @@ signoff-final-checks:
 # The views are built first, because sign-off's rebuilt check compares the committed ones with them.
 signoff-run: views
 	$(SIGNOFF) run $(CONFIG) -j 8 --record --out $(BUILD)/signoff/full
+	$(MAKE) equiv-rest
+
+# The points that sign-off's equiv leaves undecided under its fixed SAT budget, proved by ABC's
+# iprove on the check's own miter of them (pending row gotland_lb:equiv).
+equiv-rest:
+	scripts/equiv_rest.sh $(BUILD)/signoff/full/equiv/abc.rest.aig $(BUILD)/checks/equiv_rest \
+	  $(BUILD)/signoff/full/equiv/points.txt
 
 signoff-views: views
 	$(MAKE) views-check views-bad

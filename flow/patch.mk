@@ -8,7 +8,7 @@ BASE_ODB     := $(BASE_RESULTS)/eco/6_final.odb
 BASE_SPEF    := $(BASE_RESULTS)/eco/6_final.spef
 BASE_CHAINS  := $(BASE_RESULTS)/base/scan_chains.txt
 
-.PHONY: base patch
+.PHONY: base patch patch-bad
 
 base: $(BASE_ODB)
 
@@ -34,10 +34,10 @@ PATCH_REPORT  = $(PATCH_REPORTS)/patch.rpt
 PATCH_REPAIR  = $(PATCH_REPORTS)/patch_repair.rpt
 PATCH_TIMING  = $(PATCH_REPORTS)/eco_timing.rpt
 PATCH_SYNTH   = $(FLOW_RESULTS)/1_synth.odb
-PATCH_TCL     = flow/patch.tcl flow/patch_procs.tcl
+PATCH_TCL     = flow/patch.tcl flow/patch_procs.tcl flow/patch_logic.tcl
 
 patch: base synth
-	$(MAKE) --no-print-directory $(PATCH_TIMING)
+	$(MAKE) --no-print-directory $(PATCH_TIMING) $(PATCH_PATHS)
 
 $(PATCH_OBJECTS)/patched.odb: $(BASE_ODB) $(PATCH_SYNTH) $(PATCH_TCL)
 	mkdir -p $(PATCH_OBJECTS) $(PATCH_REPORTS) $(PATCH_RESULTS)
@@ -45,6 +45,21 @@ $(PATCH_OBJECTS)/patched.odb: $(BASE_ODB) $(PATCH_SYNTH) $(PATCH_TCL)
 	  PATCH_CHAINS_IN=$(BASE_CHAINS) PATCH_CHAINS_OUT=$(PATCH_RESULTS)/scan_chains.txt \
 	  PATCH_NETS=$(PATCH_NETS) PATCH_CELLS=$(PATCH_CELLS) PATCH_REPORT=$(PATCH_REPORT) \
 	  PATCH_OUTPUT=$@ $(PATCH_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/patch.tcl RUN_LOG_NAME_STEM=patch
+
+# The check of the next states must refuse a term whose base net has the wrong polarity.
+PATCH_BAD = $(CURDIR)/build/patch_bad
+patch-bad: $(BASE_ODB) $(PATCH_SYNTH) $(PATCH_TCL)
+	rm -rf $(PATCH_BAD)
+	mkdir -p $(PATCH_BAD)
+	! PATCH_FAULT=term PATCH_BASE=$(BASE_ODB) PATCH_SYNTH=$(PATCH_SYNTH) PATCH_CLOCK_ROOT=u_occ_a.u_clk_or \
+	  PATCH_CHAINS_IN=$(BASE_CHAINS) PATCH_CHAINS_OUT=$(PATCH_BAD)/scan_chains.txt \
+	  PATCH_NETS=$(PATCH_BAD)/patch_nets.txt PATCH_CELLS=$(PATCH_BAD)/patch_cells.txt PATCH_REPORT=$(PATCH_BAD)/patch.rpt \
+	  PATCH_OUTPUT=$(PATCH_BAD)/patched.odb $(ORFS) FLOW_VARIANT=patch_bad run RUN_SCRIPT=$(CURDIR)/flow/patch.tcl \
+	  RUN_LOG_NAME_STEM=patch > $(PATCH_BAD)/run.log 2>&1
+	grep -q "Fault: the term for" $(PATCH_BAD)/patch.rpt
+	grep -q "the next state of .* differs from the new synthesis" $(PATCH_BAD)/run.log
+	test ! -e $(PATCH_BAD)/patched.odb
+	@echo "patch-bad: the check of the next states refused the faulty term"
 
 # One repair pass a mode, each in a session of its own. Arguments: mode, input database.
 define patch_pass
@@ -65,11 +80,17 @@ $(PATCH_OBJECTS)/patch_shift.odb: $(PATCH_OBJECTS)/patch_capture.odb
 
 # Only the changed nets are routed. Every other net is held as special wiring in a scratch
 # session, because whole-block ECO routing on this design stopped with DRT-1231 or did not end.
+# A held wire that crosses a new cell's pin on M2 leaves that pin no access, and the router then
+# shorts to it in every round. The third round therefore also routes the held nets that the second
+# round's markers name, and so does every round after it (ECO_HELD_RELEASE = 2), up to five
+# rounds. Held nets whose wires cross a new cell's own metal are routed from the first round
+# (ECO_HELD_CELLS). The stage lists every released net; they are base edits.
 HELD_ROUTE = flow/eco_held_route.tcl flow/eco_held_scratch.tcl flow/eco_held_def.py
 
-$(PATCH_RESULTS)/6_1_fill.odb: $(PATCH_OBJECTS)/patch_shift.odb $(HELD_ROUTE)
+$(PATCH_RESULTS)/6_1_fill.odb: $(PATCH_OBJECTS)/patch_shift.odb $(PATCH_CELLS) $(HELD_ROUTE)
 	rm -rf $(PATCH_OBJECTS)/held
 	ECO_HELD_INPUT=$< ECO_HELD_NETS=$(PATCH_NETS) ECO_HELD_OUTPUT=$@ ECO_HELD_WORK=$(PATCH_OBJECTS)/held \
+	  ECO_HELD_CELLS=$(PATCH_CELLS) ECO_HELD_RELEASE=2 ECO_HELD_ROUNDS=5 \
 	  ECO_HELD_THREADS=$(ECO_CORES) $(PATCH_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_held_route.tcl \
 	  RUN_LOG_NAME_STEM=patch_route
 	cp $(BASE_RESULTS)/eco/6_1_fill.sdc $(PATCH_RESULTS)/6_1_fill.sdc
@@ -77,6 +98,16 @@ $(PATCH_RESULTS)/6_1_fill.odb: $(PATCH_OBJECTS)/patch_shift.odb $(HELD_ROUTE)
 $(PATCH_RESULTS)/6_final.odb: $(PATCH_RESULTS)/6_1_fill.odb
 	$(PATCH_ORFS) do-6_report do-gds
 	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
+
+# Worst setup and hold through the new cells, each mode at both corners, on the routed result
+PATCH_PATHS = $(PATCH_REPORTS)/patch_paths.rpt
+$(PATCH_PATHS): $(PATCH_RESULTS)/6_final.odb flow/patch_paths.tcl flow/eco_load.tcl
+	rm -f $@
+	for mode in func shift capture; do \
+	  ECO_MODE=$$mode ECO_INPUT=$< ECO_SPEF=$(PATCH_RESULTS)/6_final.spef PATCH_CELLS=$(PATCH_CELLS) \
+	    PATCH_PATHS_REPORT=$@ $(PATCH_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/patch_paths.tcl \
+	    RUN_LOG_NAME_STEM=patch_paths_$$mode || exit 1; \
+	done
 
 # Worst setup and hold of every mode at both corners, with the flow's extraction of the result
 $(PATCH_TIMING): $(PATCH_RESULTS)/6_final.odb flow/eco_report.tcl flow/eco_load.tcl

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/patch_procs.tcl
+source $::env(FLOW_DIR)/patch_logic.tcl
 
 read_db $::env(PATCH_BASE)
 set block [ord::get_db_block]
@@ -42,14 +43,66 @@ foreach name $changed {
   puts $report "  $name[expr {[$block findInst $name] eq "NULL" ? " (new)" : ""}]"
 }
 
+# SIMULATION
+# Cell functions come from the Liberty views. Every signal net of the base gets its value over
+# the random patterns, so that a net of the new synthesis can be matched to a base net that
+# computes the same function.
+set start [clock seconds]
+foreach path $::env(LIB_FILES) {
+  read_liberty $path
+}
+puts "patch: Liberty views read in [expr {[clock seconds] - $start}] s"
+set ::patch_base_block $block
+set ::patch_synth_block $synth
+patch_sim_reset
+set start [clock seconds]
+set pooled [patch_pool_build $block]
+puts $report "Base nets simulated: $pooled, over [expr {64 * $::patch_words}] random patterns, in [expr {[clock seconds] - $start}] s"
+flush $report
+
+# TERMS
+# A base register whose next state gains a term of a new register keeps its data cone, which then
+# takes the term at one of its nets (patch_logic.tcl). Only where no single term does is the whole
+# cone of the new synthesis copied in its place.
+set e_keys [lmap flop $new_registers {string cat [$flop getName] :QN}]
+set plans [dict create]
+foreach name $changed {
+  set base_inst [$block findInst $name]
+  if {$base_inst eq "NULL"} {
+    continue
+  }
+  set start [clock seconds]
+  set plan [patch_term_plan $base_inst [$synth findInst $name] $e_keys]
+  if {[llength $plan] > 0} {
+    dict set plans $name $plan
+    lassign $plan n form e_key e_invert s s_invert
+    puts $report "Term for $name at [$n getName] ($form), from $e_key[expr {$e_invert ? " inverted" : ""}] and [$s getName][expr {$s_invert ? " inverted" : ""}], found in [expr {[clock seconds] - $start}] s"
+  } else {
+    puts $report "Term for $name: none found in [expr {[clock seconds] - $start}] s, the whole cone is copied"
+  }
+  flush $report
+}
+
+# A fault for the check's own test (make patch-bad): the term's base net with the wrong polarity,
+# which the check of the next states below must refuse.
+if {[info exists ::env(PATCH_FAULT)] && $::env(PATCH_FAULT) eq "term"} {
+  dict for {name plan} $plans {
+    dict set plans $name [lreplace $plan 5 5 [expr {![lindex $plan 5]}]]
+    puts $report "Fault: the term for $name takes its base net inverted"
+  }
+}
+
 # FAN-IN CONES
-# Each changed register's data cone is taken from the new synthesis back to registers, ports,
-# macros and named cells, which the base holds under the same names. Buffers are passed through.
+# Each other changed register's data cone is taken from the new synthesis back to registers,
+# ports, macros and named cells, which the base holds under the same names, or to a net whose
+# function a base net already computes. Buffers are passed through.
 set cone [dict create]
 set leaves [dict create]
 set alias [dict create]
 foreach name $changed {
-  patch_cone [[$synth findInst $name] findITerm D] cone leaves alias
+  if {![dict exists $plans $name]} {
+    patch_cone [[$synth findInst $name] findITerm D] cone leaves alias
+  }
 }
 puts $report "Cone cells: [dict size $cone], leaf nets: [dict size $leaves]"
 flush $report
@@ -77,6 +130,9 @@ foreach synth_net [dict keys $leaves] {
   switch $kind {
     port {
       set net [[$block findBTerm $name] getNet]
+    }
+    net {
+      set net [$block findNet $name]
     }
     inst {
       set base_inst [$block findInst $name]
@@ -113,11 +169,68 @@ foreach synth_inst [dict keys $cone] {
   }
 }
 
+# TERM CELLS
+# n | (e & s) is an AO21 of e, s and n; n & !(e & s) is an OA21 of !e, !s and n. The new net
+# takes over every load of n inside the cone, or only the data pin when n is the data net.
+set term_nets {}
+proc patch_literal {block net invert created_cells_var created_nets_var} {
+  upvar $created_cells_var created_cells $created_nets_var created_nets
+  if {!$invert} {
+    return $net
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] [patch_cell_name]]
+  set output [patch_new_net $block]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  lappend created_cells $inst
+  lappend created_nets $output
+  return $output
+}
+dict for {name plan} $plans {
+  lassign $plan n form e_key e_invert s s_invert
+  set e_net [[[$block findInst [string range $e_key 0 end-3]] findITerm QN] getNet]
+  set pin [[$block findInst $name] findITerm D]
+  if {$n eq [$pin getNet]} {
+    set loads [list $pin]
+  } else {
+    set loads [lmap iterm [$n getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  }
+  if {$form eq "or"} {
+    set a [patch_literal $block $e_net $e_invert created_cells created_nets]
+    set b [patch_literal $block $s $s_invert created_cells created_nets]
+    set master AO21x1_ASAP7_75t_R
+  } else {
+    set a [patch_literal $block $e_net [expr {!$e_invert}] created_cells created_nets]
+    set b [patch_literal $block $s [expr {!$s_invert}] created_cells created_nets]
+    set master OA21x2_ASAP7_75t_R
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] [patch_cell_name]]
+  set output [patch_new_net $block]
+  lappend created_cells $inst
+  lappend created_nets $output
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$inst findITerm A1] connect $a
+  [$inst findITerm A2] connect $b
+  [$inst findITerm B] connect $n
+  [$inst findITerm Y] connect $output
+  lappend term_nets [$n getName] [$s getName]
+  # The cone's nets downstream of n now compute the new next state, so no new cell reads them.
+  foreach net [lindex [patch_exclusive $pin] 1] {
+    dict set ::patch_banned $net 1
+  }
+}
+
 # DATA INPUTS
 # A base register's old data net is taken off, and the logic that only it used is swept.
 set removed_cells {}
 set touched_nets {}
 foreach name $changed {
+  if {[dict exists $plans $name]} {
+    continue
+  }
   set synth_net [patch_resolve $alias [[[$synth findInst $name] findITerm D] getNet]]
   set pin [[$block findInst $name] findITerm D]
   set old [$pin getNet]
@@ -129,7 +242,7 @@ foreach name $changed {
 }
 set swept [patch_sweep $touched_nets]
 set removed_cells [dict get $swept cells]
-set touched_nets [dict get $swept nets]
+set touched_nets [concat [dict get $swept nets] $term_nets]
 puts $report "Cells removed as dead: [llength $removed_cells]"
 foreach entry $removed_cells {
   puts $report "  $entry"
@@ -169,6 +282,19 @@ patch_write_chains $::env(PATCH_CHAINS_OUT) $chains
 # NEAREST COPIES
 # A leaf signal that the base buffers is taken from the copy nearest to the cell that reads it.
 set touched_nets [concat $touched_nets [patch_nearest_copies $created_cells]]
+
+# CHECK OF THE NEXT STATES
+# Every changed register's data input against the new synthesis, over a second pattern set
+set ::patch_seed 2
+patch_sim_reset
+foreach name $changed {
+  set patched [patch_sim base [[[$block findInst $name] findITerm D] getNet]]
+  set wanted [patch_sim synth [[[$synth findInst $name] findITerm D] getNet]]
+  if {$patched != $wanted} {
+    error "patch: the next state of $name differs from the new synthesis's"
+  }
+}
+puts $report "Next states of the [llength $changed] changed registers equal the new synthesis's over a second set of [expr {64 * $::patch_words}] patterns"
 
 # LEGALIZATION
 # Base cells are locked, so only new cells move. Fill is taken out for the legalizer, and every

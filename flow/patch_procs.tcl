@@ -93,6 +93,16 @@ proc patch_cone {pin cone_var leaves_var alias_var} {
     if {[dict exists $leaves $net] || [dict exists $alias $net]} {
       continue
     }
+    if {[info exists ::patch_pool]} {
+      set value [patch_sim synth $net]
+      if {[patch_informative $value]} {
+        set equal [patch_equal_nets $value]
+        if {[llength $equal] > 0} {
+          dict set leaves $net [list net [[lindex $equal 0] getName] ""]
+          continue
+        }
+      }
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       set ports [$net getBTerms]
@@ -378,8 +388,9 @@ proc patch_copies {net} {
   return $copies
 }
 
-# Each input of a new cell that reads a base net moves to the copy whose driver lies nearest.
-# Returns the names of the nets that changed.
+# Each input of a new cell that reads a base net moves to the copy whose driver lies nearest:
+# buffered copies, or with the simulation's pool every base net of the same value. Returns the
+# names of the base nets that gain a pin.
 proc patch_nearest_copies {cells} {
   set touched {}
   set new [dict create]
@@ -400,17 +411,27 @@ proc patch_nearest_copies {cells} {
       }
       set best $net
       set best_distance [patch_distance $here [patch_center [$driver getInst]]]
-      foreach copy [lrange [patch_copies $net] 1 end] {
+      set copies [lrange [patch_copies $net] 1 end]
+      if {[info exists ::patch_pool]} {
+        set value [patch_sim base $net]
+        if {[patch_informative $value]} {
+          set copies [patch_equal_nets $value]
+        }
+      }
+      foreach copy $copies {
+        if {$copy eq $net || [$copy getFirstOutput] eq "NULL"} {
+          continue
+        }
         set distance [patch_distance $here [patch_center [[$copy getFirstOutput] getInst]]]
         if {$distance < $best_distance} {
           set best $copy
           set best_distance $distance
         }
       }
+      # The net given up had this pin from the patch alone, so its base wiring still serves it.
       if {$best ne $net} {
         $iterm disconnect
         $iterm connect $best
-        lappend touched [$net getName]
         puts "patch: [$inst getName]/$pin reads [$best getName] in place of [$net getName]"
       }
       lappend touched [$best getName]
