@@ -28,6 +28,93 @@ foreach name $names {
 }
 puts "eco_held: [llength $nets] nets to route"
 
+# HELD WIRES OVER NEW CELLS
+# A new cell may stand where the base had fill, under held wires. Its own metal (ASAP7's SDFH
+# has M2 pins and M2 and V1 obstructions, other cells M1) would then short or crowd a held wire
+# that the router cannot move, and the router's checker names such a fault with the held net and
+# the cell, not with a routed net. Every held net with a wire or via on one of a new cell's
+# layers over that cell's outline is therefore routed with the changed nets; each is listed.
+set released {}
+if {[info exists ::env(ECO_HELD_CELLS)]} {
+  set stream [open $::env(ECO_HELD_CELLS)]
+  set cell_names [split [string trim [read $stream]] \n]
+  close $stream
+  set ::eco_held_cells [dict create]
+  set areas {}
+  foreach name $cell_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_held: new cell $name is not in the design"
+    }
+    dict set ::eco_held_cells $name $inst
+    set master [$inst getMaster]
+    set layers [dict create]
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] ne "NULL"} {
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    }
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne "NULL"} {
+            dict set layers [[$box getTechLayer] getName] 1
+          }
+        }
+      }
+    }
+    set box [$inst getBBox]
+    lappend areas [list [dict keys $layers] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
+  }
+  set listed [dict create]
+  foreach net $nets {
+    dict set listed $net 1
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $listed $net] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set hit ""
+    $iterator begin [$net getWire]
+    while {$hit eq "" && [$iterator getNextPath $path]} {
+      while {$hit eq "" && [$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set shape_layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set shape_layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach area $areas {
+          lassign $area layers x1 y1 x2 y2 name
+          if {[$shape xMin] < $x2 && $x1 < [$shape xMax] && [$shape yMin] < $y2 && $y1 < [$shape yMax]} {
+            foreach layer $shape_layers {
+              if {$layer in $layers} {
+                set hit "$name on $layer"
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit ne ""} {
+      lappend nets $net
+      lappend released $net
+      puts "eco_held: held net [$net getName] released, its wiring crosses new cell $hit"
+    }
+  }
+  puts "eco_held: [llength $released] held nets released over new cells, [llength $nets] nets to route"
+}
+
 # One round: the nets lose their wires, a scratch session routes them with every other net held
 # as special wiring, and their new wiring is spliced into this session's database. The scratch
 # session reads DEF. Read from the .odb instead, the held nets kept their old guides, and the
@@ -215,8 +302,21 @@ proc eco_held_check {round boxes margin} {
     close $stream
     foreach {match type sources x1 y1 x2 y2 layer} [regexp -all -inline \
         {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+      # A fault between a held net and a new cell names no routed net: the held net is then
+      # routed in the next round like a routed net with a marker.
+      set on_new_cell 0
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match inst:* $source] && [info exists ::eco_held_cells]
+            && [dict exists $::eco_held_cells [string range $source 5 end]]} {
+          set on_new_cell 1
+        }
+      }
       foreach source [regexp -all -inline {\S+} $sources] {
         set name [string range $source [expr {[string first : $source] + 1}] end]
+        if {$on_new_cell && [string match net:* $source] && ![dict exists $names $name]
+            && [$block findNet $name] ne "NULL" && ![[$block findNet $name] isSpecial]} {
+          dict set names $name [$block findNet $name]
+        }
         if {[dict exists $names $name]} {
           set marker [list [dict get $names $name] $layer]
           foreach value [list $x1 $y1 $x2 $y2] {
@@ -243,14 +343,16 @@ proc eco_held_check {round boxes margin} {
 # ROUNDS
 # Nets with a marker lose their wires again and are routed in a further round, with an
 # obstruction over each marker in the scratch session only. The other routed nets are held by
-# then. A marker at a pin can stay through such rounds, since the pin's access points are fixed:
-# with ECO_HELD_RELEASE = 1 the last round also routes the held nets that the markers name,
-# which are listed, and the output then differs from the input on those nets too. One further
-# round cleared both faults of a 26-net trial. On the 115 nets of the 1.1 patch the three rounds
-# left 45, 26 and 25 markers, so a change that dense does not converge here.
+# then. A marker at a pin can stay through such rounds, since the pin's access points are fixed,
+# for example where a held wire crosses a new cell's pin on M2. With ECO_HELD_RELEASE = k, every
+# round from the k-th on also hands the held nets that its markers name to the next round, which
+# lists them; the output then differs from the input on those nets too. The obstructions of the
+# rounds before are dropped when the first nets are released, since they lie on those nets' old
+# wires. One further round cleared both faults of a 26-net trial. On the 115 nets of run r11's
+# patch the three rounds left 45, 26 and 25 markers, so a change that dense does not converge here.
 set margin [expr {[$block getDbUnitsPerMicron]}]
 set rounds [expr {[info exists ::env(ECO_HELD_ROUNDS)] ? $::env(ECO_HELD_ROUNDS) : 3}]
-set release [expr {[info exists ::env(ECO_HELD_RELEASE)] && $::env(ECO_HELD_RELEASE)}]
+set release [expr {[info exists ::env(ECO_HELD_RELEASE)] ? $::env(ECO_HELD_RELEASE) : 0}]
 set routed $nets
 set to_route $nets
 set obstructions {}
@@ -261,26 +363,33 @@ for {set round 1} {1} {incr round} {
   if {[llength $markers] == 0 || $round == $rounds} {
     break
   }
+  set releasing [expr {$release > 0 && $round >= $release}]
   set to_route {}
   foreach marker $markers {
     lassign $marker net layer_name x1 y1 x2 y2 others
     if {[lsearch -exact $to_route $net] < 0} {
       lappend to_route $net
     }
+    if {[lsearch -exact $routed $net] < 0} {
+      lappend routed $net
+      puts "eco_held: held net [$net getName] released for round [expr {$round + 1}], at a new cell"
+    }
     lappend obstructions [list $layer_name [expr {$x1 - 1}] [expr {$y1 - 1}] \
       [expr {$x2 + 1}] [expr {$y2 + 1}]]
-    if {$release && $round == $rounds - 1} {
+    if {$releasing} {
       foreach name $others {
         set other [$block findNet $name]
         if {$other ne "NULL" && ![$other isSpecial] && [lsearch -exact $to_route $other] < 0} {
           lappend to_route $other
-          lappend routed $other
-          puts "eco_held: held net $name released for the last round"
+          if {[lsearch -exact $routed $other] < 0} {
+            lappend routed $other
+            puts "eco_held: held net $name released for round [expr {$round + 1}]"
+          }
         }
       }
     }
   }
-  if {$release && $round == $rounds - 1} {
+  if {$releasing && $round == $release} {
     set obstructions {}
   }
 }
