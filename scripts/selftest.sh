@@ -48,6 +48,14 @@ expect fail scan_shift_broken "$out/scan_shift_broken/scan_shift.result" \
 expect fail scan_shift_missing "$out/scan_shift_missing/scan_shift.result" \
   "$project/scripts/scan_shift.sh" --order "$cases/scan_shift/missing.txt" "$cases/scan_shift/good.v" "$out/scan_shift_missing"
 
+# EQUIV'S UNDECIDED POINTS
+expect pass equiv_rest_unsat "$out/equiv_rest_unsat/equiv_rest.result" \
+  "$project/scripts/equiv_rest.sh" "$cases/equiv_rest/unsat.blif" "$out/equiv_rest_unsat"
+expect fail equiv_rest_sat "$out/equiv_rest_sat/equiv_rest.result" \
+  "$project/scripts/equiv_rest.sh" "$cases/equiv_rest/sat.blif" "$out/equiv_rest_sat"
+expect fail equiv_rest_missing "$out/equiv_rest_missing/equiv_rest.result" \
+  "$project/scripts/equiv_rest.sh" "$cases/equiv_rest/missing.aig" "$out/equiv_rest_missing"
+
 # OCC SIMULATION
 expect fail occ_sim_no_window "$out/occ_sim_no_window/occ_sim.result" \
   "$project/scripts/occ_sim.sh" "$cases/occ_sim/no_window.v" "$out/occ_sim_no_window"
