@@ -15,15 +15,11 @@ gds = "$flow/$layout/6_final.gds"
 [frozen]
 start = "build/base_1.0/build/orfs/results/asap7/gotland_lb/eco/6_final.odb"
 keep = ["pins", "outline", "placement", "clock_tree"]
-# The two new flops join core clock leaves (clock_tree). The ten removed cells are the old read
-# term of u_regs.ack_rdata[1], dead once its new cone drives the flop (placement). Each base cell
-# that stays is in its place; fill is not compared.
-except = [
-  "u_ingress.error_last$_SDFF_PN0_", "u_regs.error_seen$_SDFFE_PN0P_",
-  "_102972_", "_102973_", "_102974_", "_102975_", "_102976_",
-  "_102977_", "_102978_", "_102979_", "_102980_", "_102981_",
-]
-reason = "release 1.1 is an ECO on release 1.0's layout, whose views integration holds; the new STATUS.ERROR_SEEN flops join core clock leaves, and the old read term of ack_rdata[1] is swept as dead"
+# The two new flops join core clock leaves (clock_tree). No base cell is removed or moved: the
+# read term of u_regs.ack_rdata[1] keeps its cells and takes the new term through one added gate.
+# Each base cell is in its place; fill is not compared.
+except = ["u_ingress.error_last$_SDFF_PN0_", "u_regs.error_seen$_SDFFE_PN0P_"]
+reason = "release 1.1 is an ECO on release 1.0's layout, whose views integration holds; the new STATUS.ERROR_SEEN flops join core clock leaves"
 
 [[macro]]
 name = "fakeregfile_128x64"
