@@ -145,12 +145,35 @@ ended at 2 violations. Round 3 left 19 corner-spacing faults, 5 end-of-line keep
 spacing fault. Every held net stayed unchanged, but the stage ended with 25 markers, so it does
 not close a change of this density.
 
+The 1.1 patch by term insertion (run r12)
+=========================================
+
+With the read term of ``ack_rdata[1]`` added to its old cone instead of a new
+cone in its place, the patch changes 26 nets (runs/r12_patch.rst). On twelve
+threads the stage took 12 min 58 s:
+
+=======  ==========================  ========================  =========
+Round    Nets routed                 Violations by iteration    Markers
+=======  ==========================  ========================  =========
+1        26                          86, 2, 0                   7
+2        7, 7 obstructions           45, 6, 3, 0                2
+3        4, 2 held nets released     25, 0                      1
+4        2                           0                          0
+=======  ==========================  ========================  =========
+
+The M2 short of rounds 1 and 2 lay at the scan-enable pin of a new flop, under a
+held M2 wire of ``_018077_`` that had run over the fill there. No round can give
+that pin another access point while the wire is held, so from round 2 on the
+held nets that the markers name are routed in the next round
+(``ECO_HELD_RELEASE = 2``): ``_018077_`` and ``_001550_``, which keep their pins.
+82,987 nets kept their wiring entry for entry.
+
 Not checked, and open
 =====================
 
-- The held routing does not converge on the 115 nets of the 1.1 patch: every round that routes
-  nets next to held metal brings new corner-spacing faults with it, and round 3 left 25 markers
-  on 43 nets.
+- The held routing did not converge on the 115 nets of r11's patch: every round that routes
+  nets next to held metal brought new corner-spacing faults with it, and round 3 left 25 markers
+  on 43 nets. The 26 nets of r12's patch converged in four rounds, with two held nets released.
 - Markers that name no routed net are taken for the checker's false markers at its tile edges
   and left out, as sign-off does by checking at three tile sizes. On the first version's output
   the 26 boxes gave 42 markers, and the 40 that named only held nets matched no sign-off
