@@ -147,19 +147,19 @@ Entries that needed a clock tree or routing name the run that measured them.
      - high
      - New flops hung on the nearest register leaf can land on a clock-gated leaf (read and write data groups are gated by the access enable). An errored last beat with no register access then gives the sticky flop no edge, and STATUS reads bit 1 as 0.
      - The patch hangs each new flop on the nearest core leaf that OCC A's output reaches through buffers and inverters alone.
-     - ``+test=registers`` (errored packet with the AHB idle, then a STATUS read) on the RTL. Run r11 put both flops on ungated core leaves. The same case on the 1.1 netlist (gatesim) and equiv are not yet run.
+     - ``+test=registers`` (errored packet with the AHB idle, then a STATUS read) on the RTL, and in sign-off's gatesim on run r12's routed ECO netlist. Run r12 put both flops on ungated core leaves (``clknet_leaf_880`` and ``clknet_leaf_919`` of ``clk_core_regs``). equiv leaves one point of the unchanged hash unit undecided under its budget, which ABC's iprove proves (``make equiv-rest``; pending row ``gotland_lb:equiv``).
    * - E2
      - high
      - A whole-block ECO ``detailed_route`` redoes pin access everywhere and stopped in every earlier trial (DRT-1231 in r04 and r08).
      - Only the changed nets are routed, with every other net held as special wiring in a scratch session from the DEF, and spliced back.
-     - Run r11: 115 nets routed with 82,903 held. Two M2 shorts were left, so the routing and drc checks of a 1.1 database are still open (runs/r11_patch.rst).
+     - Run r11: 115 nets routed with 82,903 held; two M2 shorts were left (runs/r11_patch.rst). Run r12, with the read term added to the old cone: 26 changed nets and 11 held nets that crossed the new flops' metal or were named by markers routed in five rounds, 82,978 nets held unchanged; sign-off's routing, lvs and drc on the result (runs/r12_patch.rst).
    * - E3
      - high
      - ``[frozen]`` keeping placement with the new flops under except fails, because placement compares only base cells and an except entry that matches no change fails.
      - clock_tree is kept too, and except lists only the real changes by the names that the failure prints.
-     - ``signoff run --only frozen`` on r11's repaired database: placement named the 10 removed cells and clock_tree the 2 new flops. With those under except, 5 of 5 items passed.
+     - ``signoff run --only frozen`` on r11's repaired database: placement named the 10 removed cells and clock_tree the 2 new flops. Run r12 removes no base cell, so except lists the 2 flops only, and frozen passes 5 of 5 on its routed database (11 cells added, 0 removed, 17 resized, 0 moved, 37 nets rerouted).
    * - E4
      - medium
      - The repair passes move a leaf buffer and legalize resized base cells, either of which fails ``[frozen]`` placement.
      - Every base cell is locked through each legalization, repair swaps base cells only between flavours of one outline, and a leaf over the limit gets a copy of its buffer.
-     - Run r11: no base cell moved, 18 base cells swapped in flavour, no leaf copy needed (worst clock pin 58.8 ps at SS)
+     - Runs r11 and r12: no base cell moved, no leaf copy needed (worst clock pin 58.8 ps at SS); in r12, 17 base cells swapped in flavour, which frozen counts as resized

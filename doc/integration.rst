@@ -21,18 +21,23 @@ for integration:
 
 - No port, pin shape, outline, clock or constraint changes. Sign-off's frozen
   check holds pins, outline, placement and clock tree to release 1.0's
-  database, except for the two new flops on core clock leaves and ten removed
-  gates of the old read term.
+  database; the only changes it allows are the two new flops on core clock
+  leaves. The ECO adds 11 cells and removes none.
+- The LEF abstract is unchanged: run r12's equals release 1.0's, rebuilt from
+  the base database, line for line.
+- The Liberty views change in area (+1.373 um2) and by at most 0.06 ps in any
+  arc value, compared at func SS with a view of the base written by the same
+  script. No arc is added or removed.
 - Core scan chain 5 grows by two flops, to 1,230. Pattern generation needs the
   new chain file and netlist.
 - The views to replace are the netlist, the GDS, the SPEF, the Liberty views
-  and the chain file. The LEF abstract is expected to stay as it was, and the
-  SDC files do not change.
+  and the chain file. The SDC files do not change. The LEF may stay.
+- The committed LEF and Liberty views are in ``views/``, where sign-off's
+  rebuilt check holds them to a fresh ``make views``.
 
-Release 1.1 is not yet signed off, and its views are not yet built: run r11
-stopped in the routing of the changed nets (runs/r11_patch.rst). Until then
-integration keeps release 1.0's views, built from commit 8fa44db. Every figure
-below is release 1.0's.
+Release 1.1 is not signed off (README, section Status): the figures of its
+sign-off run r12 are in runs/r12_patch.rst, and no release run from a clean
+checkout has been made. Every figure below is release 1.0's.
 
 Hand-off views
 ==============

@@ -253,6 +253,31 @@ With these cases ``signoff run signoff/gotland_lb.toml --only
 lock,design,bench`` passes all eleven runs, which took 3.5 to 4.6 s together
 in our runs.
 
+ECO logic checks
+================
+
+Release 1.1's patch (``flow/patch.tcl`` with ``flow/patch_logic.tcl``) finds
+the new bit's read term and the base nets that its new cones can reuse by
+simulating both netlists over 8,192 random patterns. Equal values over those
+patterns are a search, not a proof. Before it writes its database the stage
+compares the next state of each changed register with the new synthesis's
+over a second pattern set, and stops on a difference. ``make patch-bad``
+gives the term its base net inverted and requires that stop; it ran in run
+r12 and the stage refused the term (``the next state of
+u_regs.ack_rdata\[1\]$_SDFF_PP0_ differs from the new synthesis's``).
+
+The proof is sign-off's equiv check, which compares the routed netlist with
+the new synthesis register by register. On run r12 it proved every register
+but ``u_hash.part_crc[2]``, which its fixed SAT budget left undecided: the
+hash unit's RTL did not change, but the layout keeps release 1.0's CRC logic
+while the 1.1 synthesis built the same function another way. The check writes
+the miter of its undecided points to ``abc.rest.aig``. ``make equiv-rest``
+(``scripts/equiv_rest.sh``) runs ABC's ``iprove`` on it after every sign-off
+run of ``make signoff`` and passes only on UNSATISFIABLE. On r12's miter it
+answered UNSATISFIABLE in 3 s. The self-test shows it pass on an
+unsatisfiable miter and fail on a satisfiable one and on a missing file. This
+stands in for the one point only; equiv stays open in signoff/pending.
+
 Netlist runs
 ============
 

@@ -2,6 +2,10 @@
 r11: the release 1.1 ECO on the rebuilt 1.0 base
 ==================================================
 
+Run r12 (r12_patch.rst) replaced this pass: it adds the new read term to the
+old cone instead of copying a new one, and reaches sign-off. This record keeps
+r11 as it ran.
+
 Run r11 is the first pass of the functional ECO that adds ``STATUS.ERROR_SEEN``
 (release 1.1) to release 1.0's handed-off database. It was made in a working
 build folder with the patch and repair scripts of commit b7b0d23, whose last

@@ -4,8 +4,8 @@ r12: the release 1.1 ECO by term insertion, routed with nets held
 
 Run r12 is the second pass of the functional ECO that adds ``STATUS.ERROR_SEEN``
 (release 1.1) to release 1.0's handed-off database. It was made in the working
-build folder of r11 with the patch, repair and held-routing scripts of the
-commit named in the runs table, from r11's rebuilt base (``make base``, an
+build folder of r11 with the patch, repair and held-routing scripts of
+commit f242d5f, from r11's rebuilt base (``make base``, an
 archive of 8fa44db; runs/r11_patch.rst) and the new synthesis of the 1.1 RTL.
 ``make patch`` ran from the patch stage on, on twelve threads: 31 min from the
 patch to the flow's timing report. It is not a clean-checkout release run.
@@ -71,7 +71,8 @@ Clock                             ``error_last`` on ``clknet_leaf_880_clk_core_r
 Scan                              both in core chain 5 (after ``u_marker.elapsed[10]``
                                   and ``u_table.entry[336]``), now 1,230 flops long
 Nets to route                     26: 11 new, 2 clock leaves, 3 scan enables, one scan
-                                  link, and 9 base nets that gain a load
+                                  link, and 9 base nets that gain a load (37 in the
+                                  end, with the held nets of the routing stage)
 Next states                       equal to the new synthesis's over the second
                                   pattern set
 ================================  =====================================================
@@ -87,7 +88,7 @@ under dont_touch and flavour swaps alone, with the base's SPEF and placement
 estimates for the 26 changed nets:
 
 ======================  =============  =============  ==================================
-Figure (flow estimate)  Base           After repair   Edits
+Figure (flow estimate)  Before pass    After repair   Edits
 ======================  =============  =============  ==================================
 Setup SS, func          +25.1 ps       +51.1 ps       17 setup swaps of base cells on
                                                       the egress reset path and its
@@ -162,3 +163,103 @@ shift    +52.8 ps        +4.8 ps       +397.3 ps       +1.2 ps       58.8 ps
 =======  ==============  ============  ==============  ============  ==================
 
 No pin is over its slew or capacitance limit. These are the flow's figures.
+
+Worst paths through the new cells
+=================================
+
+``make patch`` ends with ``flow/patch_paths.tcl``: each mode at SS and FF, with
+the flow's extraction of the routed result, the worst setup and hold path
+through any pin of the 11 new cells (``patch_paths.rpt``, one line a path
+group):
+
+=======  ======  ==========  =============================================================
+Mode     Corner  Slack       Path
+=======  ======  ==========  =============================================================
+func     SS      +317.1 ps   setup, ``u_ingress.beat_sop`` QN to ``u_ingress.error_last`` D
+func     SS      +32.3 ps    hold, ``u_regs.error_seen`` QN to ``u_regs.op_wdata[22]`` SI
+func     FF      +626.2 ps   setup, as at SS
+func     FF      +1.2 ps     hold, as at SS (the scan link into the next chain flop)
+capture  SS      +290.6 ps   setup, ``core_rst_n`` to ``u_ingress.error_last`` D
+capture  SS      +32.3 ps    hold, as in func
+capture  FF      +553.0 ps   setup, ``core_rst_n`` to ``u_ingress.error_last`` D
+capture  FF      +1.2 ps     hold, as in func
+shift    SS      +290.6 ps   setup, ``core_rst_n`` to ``u_ingress.error_last`` D
+shift    SS      +32.3 ps    hold, as in func
+shift    FF      +553.0 ps   setup, ``core_rst_n`` to ``u_ingress.error_last`` D
+shift    FF      +1.2 ps     hold, as in func
+=======  ======  ==========  =============================================================
+
+The hold path at FF is the new ``error_seen`` flop's QN into the SI pin of
+``u_regs.op_wdata[22]``, the next flop of chain 5: -7.5 ps before the func
+pass, which swapped the new flop from LVT to RVT.
+
+Sign-off
+========
+
+``make views`` (11 min on three jobs), ``make views-commit``, then
+``make signoff-run``: ``signoff run signoff/gotland_lb.toml -j 8 --record``
+(59 min, beside ``make final-checks`` and ``make views-check views-bad``):
+
+    SIGNOFF OPEN gotland_lb (not signed off): 29 passed; open: equiv; not applicable:
+    antenna, levels, faults, record
+
+Passed: lock, rebuilt (10 of 10: the committed LEF and nine Liberty views
+equal the ones just built), placement, size, structure, design, frozen, grid,
+lvs, crossings, parasitics, electrical, slack (81 of 81), corners, bench,
+routing, power, macros, coverage, ir, rtl, gatesim (22 of 22, the ERROR_SEEN
+cases on the routed ECO netlist among them), drc, mutants, exceptions,
+constrained, clocks (27 of 27), sdc, goals. record wrote its 18 figures to
+runs/signoff.csv.
+
+=====================  =======================================================
+Figure                 r12
+=====================  =======================================================
+frozen                 11 cells added, 0 removed, 17 resized (flavour swaps),
+                       0 moved, 37 nets rerouted; except matched both flops
+Setup, SS / TT / FF    func and capture +51.7 / +208.8 / +258.9 ps, shift
+                       +52.8 / +281.7 / +397.3 ps
+Hold, SS / TT / FF     func and capture +4.8 / +3.8 / +1.2 ps, shift +4.8 /
+                       +3.8 / +0.9 ps
+Worst setup at SS      ``u_egr_reset.delay_stage[1]`` to
+                       ``g_queue[7].u_queue.send_ptr[1]`` D, +51.7 ps (r10:
+                       +25.1 ps)
+Clock-pin slew, TT     56.5 ps at worst
+Routing                0 violations, 0 shorts, 0 opens, 700,626 um of wire
+=====================  =======================================================
+
+equiv proved every register's next state but one: ``u_hash.part_crc[2]`` is
+undecided under its fixed budget (``&fraig -x -C 50000``, ``&sat -C 50000``).
+``patience = 4`` in a copy of the settings left the command line as it was,
+so the budget does not follow it. The hash unit's RTL is unchanged, but the
+layout holds release 1.0's CRC logic while the 1.1 synthesis structures it
+another way. ``make equiv-rest`` then ran ABC's ``iprove`` on the check's miter
+of that point (``abc.rest.aig``, 236 AND nodes): UNSATISFIABLE, so it passes.
+equiv stays open on the pending row ``gotland_lb:equiv``, whose reason starts
+with 'tool:'.
+
+The first sign-off run of this run, on the route of the 26 nets alone, failed
+lvs (a short into ``u_regs.error_seen``) and routing (shorts and end-of-line
+faults at both new flops); those led to the routing fix above. It also showed
+that the rebuilt and record rows of signoff/pending had nothing left under
+them, so they are gone.
+
+Own checks
+==========
+
+``make final-checks`` on the ECO database (24 min): four-state after reset 45
+of 45, OCC simulation 18 of 18, scan shift 33 of 33 (chain 5 out after 1,230
+shifts), SLVT share 11.84% (9,844 of 83,173), insertion and skew per domain,
+mode and corner 54 of 54 (core 396.1 ps insertion in shift at SS, skew 50.9,
+57.1 and 26.2 ps), Gray pointer spread 16 of 16 (219.9 ps at worst), the
+floorplan check on the base, ``make patch-bad``, the scan-mux proof 36 of 36,
+and four-state and OCC on the synthesized netlist. ``make views-check
+views-bad``: the read-back passed, and it failed on both bad views as due.
+
+Open
+====
+
+- equiv's undecided point, on its tool row; release 1.1 is not signed off.
+- The release run of 1.1: ``make signoff`` from a clean checkout, then
+  ``signoff run --release``.
+- Eleven held nets were routed again, against "every other net held".
+- No mutant of signoff's draw falls in the new logic.

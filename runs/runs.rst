@@ -22,6 +22,7 @@ r08    b02114c  routed       +53.5 ps SS   +53.5 ps SS    0.0 ps    -2.6 ps    0
 r09    cda9b40  signoff       +25.1 ps SS   +25.1 ps SS    0.0 ps    +0.9 ps    0           0        83,162 cells, SLVT 11.83%; route 1 h 6 min
 r10    8fa44db  signoff       +25.1 ps SS   +25.1 ps SS    0.0 ps    +0.9 ps    0           0        release run; SIGNOFF PASS; equal to r09
 r11    b7b0d23  ECO, stopped  +51.1 ps WC   +51.7 ps WC    n/a       +1.2 ps    n/a         2 short  release 1.1 ECO on the rebuilt 1.0 base; 34 cells added, 10 removed
+r12    f242d5f  signoff OPEN  +51.7 ps SS   +51.7 ps SS    0.0 ps    +0.9 ps    n/a         0        release 1.1 ECO; 11 cells added, 0 removed; equiv open (tool)
 =====  =======  ============  ============  =============  ========  =========  ==========  ======  =====================================
 
 WNS and hold in the flow columns are the flow's own repair figures over both corners at once
@@ -50,6 +51,11 @@ sign-off's on the handed-off (ECO) database, worst over modes and corners (hold 
 at FF); every sign-off check passed there but for three pending rows that had nothing left under
 them.
 
+r12 is ``make patch``, the views, the own checks and the sign-off run in the working build folder on
+r11's rebuilt base (runs/r12_patch.rst). Its WNS and hold columns are sign-off's on the ECO database,
+worst over modes and corners (hold +0.9 ps in shift at FF); the verdict is SIGNOFF OPEN, with equiv
+open on a tool row.
+
 r10 is the release run, ``make signoff`` from a clean checkout of the commit named
 (runs/r10_release.rst): SIGNOFF PASS, every own check passing, and every sign-off figure but one simulation time equal to r09's.
 
@@ -57,4 +63,4 @@ Records: r01_placement.rst, r02_cts_attempt.rst, r03_upright_queues.rst, r04_rou
 r05_tree_trials.rst (the tree alone on r04's placement), r05_r06_closure.rst, eco_r04_trial.rst
 (the ECO stage on r04's database), r06_eco.rst (the ECO passes and a tree trial on r06),
 r07_release.rst, r08_closure.rst, r09_closure.rst, r10_release.rst, r11_patch.rst (the release 1.1
-ECO on the rebuilt 1.0 base).
+ECO on the rebuilt 1.0 base), r12_patch.rst (the release 1.1 ECO by term insertion, to sign-off).
