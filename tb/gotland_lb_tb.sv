@@ -1394,6 +1394,8 @@ module gotland_lb_tb;
     int last;
     logic [2:0] sizes[3] = '{3'd0, 3'd1, 3'd3};
     longint words_before;
+    logic [31:0] low;
+    logic [31:0] high;
 
     set_receivers(64, 1000, 1000);
     start_up();
@@ -1575,6 +1577,17 @@ module gotland_lb_tb;
     end
     rx_hold[6] = 0;
     wait_drain(20000.0);
+
+    // WATERMARK_HI after a write to WATERMARK_LO
+    reg_read(WATERMARK_LO, low);
+    reg_read(WATERMARK_HI, high);
+    ts_next = {high + 32'd1, 32'h0000_0100};
+    send(make_packet(flow_for(1, 64), 64));
+    wait_drain(5000.0);
+    reg_write(WATERMARK_LO, 32'hFFFF_FFFF);
+    reg_expect(WATERMARK_HI, high, 32'hFFFFFFFF, "WATERMARK_HI after a write to WATERMARK_LO");
+    reg_read(WATERMARK_LO, low);
+    reg_expect(WATERMARK_HI, high + 32'd1, 32'hFFFFFFFF, "WATERMARK_HI after the next read of WATERMARK_LO");
     check_counts(-1);
     check_watermark();
   endtask
