@@ -1599,6 +1599,7 @@ module gotland_lb_tb;
     Flow wide_flows[8];
     Packet p;
     int markers_before;
+    int held_markers[8];
 
     set_receivers(32, 1000, 1000);
     start_up();
@@ -1656,7 +1657,35 @@ module gotland_lb_tb;
     random_traffic(pool, 60, 0);
     wait_drain(20000.0);
 
+    // two markers waiting for a held output
+    // The older waits in the egress side and the newer in the core side, and both go out once the
+    // hold ends. A third expiry would only replace the newer.
+    reg_write(MARKER_INTERVAL, 32'd0);
+    set_receivers(32, 1000, 1000);
+    core_cycles(500);
+    for (int k = 0; k < 8; k++) rx_hold[k] = 1;
+    for (int i = 0; i < 24; i++) send(make_packet(wide_flows[i % 8], 128));
+    wait_sent(20000.0);
+    core_cycles(300);
+    for (int k = 0; k < 8; k++) held_markers[k] = sb.markers_out[k];
+    reg_write(MARKER_INTERVAL, 32'd400);
+    core_cycles(1000);
+    reg_write(MARKER_INTERVAL, 32'd0);
+    for (int k = 0; k < 8; k++) begin
+      if (sb.markers_out[k] != held_markers[k]) fail($sformatf("out%0d sent a marker with no credit", k));
+      rx_hold[k] = 0;
+    end
+    wait_drain(20000.0);
+    core_cycles(500);
+    for (int k = 0; k < 8; k++) begin
+      if (sb.markers_out[k] - held_markers[k] != 2) begin
+        fail($sformatf("out%0d sent %0d markers after a hold over two expiries, 2 expected", k,
+                       sb.markers_out[k] - held_markers[k]));
+      end
+    end
+
     // every idle output settles on the newest timestamp
+    reg_write(MARKER_INTERVAL, 32'd7);
     set_receivers(32, 1000, 1000);
     core_cycles(1500);
     for (int k = 0; k < 8; k++) begin
