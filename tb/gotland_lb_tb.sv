@@ -1201,6 +1201,9 @@ module gotland_lb_tb;
   task automatic test_config();
     Flow pool[$];
     int index;
+    Flow flow;
+    Flow entry_flows[512];
+    int found;
 
     set_receivers(64, 500, 1000);
     start_up();
@@ -1224,6 +1227,22 @@ module gotland_lb_tb;
     for (int i = 0; i < 24; i++) begin
       index = $urandom % route.entries;
       reg_expect(TABLE + 12'(4 * index), {29'd0, route.entry_now(index)}, 32'h7, "TABLE");
+    end
+
+    // every entry at i mod 8, then inverted
+    found = 0;
+    while (found < route.entries) begin
+      flow = random_flow();
+      index = int'(flow_hash(flow_key(make_frame(flow, 64)), route.seed_now())) & (route.entries - 1);
+      if (entry_flows[index] == null) begin
+        entry_flows[index] = flow;
+        found++;
+      end
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < route.entries; i++) table_write(i, (pass == 0) ? 3'(i) : ~3'(i));
+      for (int i = 0; i < route.entries; i++) send(make_packet(entry_flows[i], 64));
+      wait_drain(20000.0);
     end
     check_counts(-1);
   endtask
