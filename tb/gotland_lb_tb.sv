@@ -1119,6 +1119,25 @@ module gotland_lb_tb;
     flow.dst_ip = flow.src_ip;
     send_pair(flow, 80);
 
+    // endpoints equal down to each 16-bit slice
+    for (int shared = 1; shared <= 8; shared++) begin
+      repeat (2) begin
+        flow = case_flow(6, 0, 8'd17, 5, 0);
+        for (int b = 127; b > 127 - 16 * shared; b--) flow.dst_ip[b] = flow.src_ip[b];
+        send_pair(flow, 100);
+      end
+    end
+    for (int shared = 1; shared <= 2; shared++) begin
+      repeat (2) begin
+        flow = case_flow(4, 0, 8'd6, 5, 16'h4000);
+        for (int b = 31; b > 31 - 16 * shared; b--) flow.dst_ip[b] = flow.src_ip[b];
+        send_pair(flow, 64);
+        flow = case_flow(0, 0, 8'd0, 5, 0);
+        for (int b = 47; b > 47 - 16 * shared; b--) flow.dst_mac[b] = flow.src_mac[b];
+        send_pair(flow, 64);
+      end
+    end
+
     // long packets, key ends after six beats
     send_pair(case_flow(4, 0, 8'd6, 5, 16'h4000), 150);
     send_pair(case_flow(6, 2, 8'd17, 5, 0), 400);
