@@ -1212,6 +1212,12 @@ module gotland_lb_tb;
     send(make_packet(case_flow(0, 0, 8'd0, 5, 0), 16));
     send(make_packet(case_flow(4, 0, 8'd6, 5, 16'h4000), 64));
     wait_drain(20000.0);
+
+    // 128-beat packets back to back
+    // Each waits at the head of the holding FIFO until its last beat has arrived, with the FIFO all
+    // but full behind it. There are more than the 32 descriptor entries, so every entry holds one.
+    for (int i = 0; i < 34; i++) send(make_packet(case_flow(4, 0, 8'd6, 5, 16'h4000), 2048));
+    wait_drain(40000.0);
     check_counts(-1);
     reg_expect(STATUS, ERROR_SEEN, 32'h3, "STATUS after errored and cut packets");
   endtask
