@@ -1817,6 +1817,10 @@ module gotland_lb_tb;
     ahb_result_t result;
     realtime asserted;
     longint start_beats;
+    int refused;
+    int answered;
+    int markers_before;
+    int markers_after;
 
     set_receivers(64, 1000, 1000);
     rx_rate[2] = 250;
@@ -1913,6 +1917,50 @@ module gotland_lb_tb;
     wait_drain(40000.0);
     reg_expect(STATUS, 32'h0, 32'h3, "STATUS after good traffic");
     bus_mode = 0;
+
+    // accesses beside a core reset
+    // The reset falls in 0.25 ns steps across the cycles in which the request reaches the core. A
+    // write of 1 to MARKER_INTERVAL that was carried out sends a marker to every idle output at once,
+    // so one refused with ERROR must send none. Each read follows one of HASH_SEED, whose value
+    // differs from the TABLE_ENTRIES that an OKAY must return.
+    refused = 0;
+    answered = 0;
+    for (int step = 0; step < 56; step++) begin
+      reg_expect(HASH_SEED, 32'hFFFFFFFF, 32'hFFFFFFFF, "HASH_SEED before an access beside a core reset");
+      markers_before = 0;
+      for (int k = 0; k < 8; k++) markers_before += sb.markers_out[k];
+      fork
+        if (step % 2 == 0) begin
+          ahb_transfer(1, MARKER_INTERVAL, 32'd1, 3'd2, 2'b10, 1, result);
+        end else begin
+          ahb_transfer(0, TABLE_ENTRIES, 32'h0, 3'd2, 2'b10, 1, result);
+        end
+        begin
+          @(negedge hclk);
+          #(2.5 + 0.25 * (step / 2));
+          core_reset_assert();
+        end
+      join
+      #100.0;
+      markers_after = 0;
+      for (int k = 0; k < 8; k++) markers_after += sb.markers_out[k];
+      if (result.error) begin
+        refused++;
+        if (step % 2 == 0 && markers_after != markers_before) begin
+          fail($sformatf("a write of 1 to MARKER_INTERVAL beside a core reset got ERROR, but %0d markers followed",
+                         markers_after - markers_before));
+        end
+      end else begin
+        answered++;
+        if (step % 2 == 1 && result.rdata != 32'(route.entries)) begin
+          fail($sformatf("TABLE_ENTRIES read beside a core reset answered OKAY with %08h", result.rdata));
+        end
+      end
+      core_rst_n = 1'b1;
+      core_reset_settle();
+    end
+    $display("accesses beside a core reset: %0d refused, %0d carried out", refused, answered);
+    if (refused == 0 || answered == 0) fail("the accesses beside a core reset did not span both outcomes");
   endtask
 
   // packets for out k that have neither arrived nor been lost
