@@ -880,6 +880,8 @@ module gotland_lb_tb;
     int spread;
     int single;
     longint mixed;
+    Flow short_flows[8];
+    int short_rate;
 
     set_receivers(64, 1000, 1000);
     start_up();
@@ -893,6 +895,24 @@ module gotland_lb_tb;
     core_cycles(2000);
     spread = int'((beats_in - start_beats) * 1000 / 2000);
     wait_drain(20000.0);
+
+    // two- to four-beat packets over all outputs
+    // Each lane chooses its next packet while it reads the last beats of the one before. One-beat
+    // packets are held back by the descriptor FIFO instead, so they are not measured.
+    for (int beats = 2; beats <= 4; beats++) begin
+      for (int k = 0; k < 8; k++) short_flows[k] = flow_for(k, 16 * beats);
+      for (int i = 0; i < 3200 / beats; i++) send(make_packet(short_flows[i % 8], 16 * beats));
+      wait_beats(beats_in + 300, 5000.0);
+      start_beats = beats_in;
+      core_cycles(2000);
+      short_rate = int'((beats_in - start_beats) * 1000 / 2000);
+      $display("spread over all outputs, %0d-beat packets: %0d beats per 1000 cycles", beats, short_rate);
+      if (short_rate < 1000) begin
+        fail($sformatf("spread traffic of %0d-beat packets passed %0d beats per 1000 cycles, at least 1000 wanted",
+                       beats, short_rate));
+      end
+      wait_drain(20000.0);
+    end
 
     // single output
     start_beats = beats_in;
