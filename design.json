@@ -78,6 +78,7 @@
       "+test=config",
       "+test=registers",
       "+test=markers",
+      "+test=queues",
       "+test=core_reset",
       "+test=egr_reset",
       "+test=ahb_reset",

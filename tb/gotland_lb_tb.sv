@@ -1656,6 +1656,49 @@ module gotland_lb_tb;
     check_watermark();
   endtask
 
+  // TEST: OUTPUT QUEUES
+  task automatic test_queues();
+    Flow small_flows[8];
+    Flow three_word_flows[8];
+    Flow flow;
+    Packet p;
+
+    set_receivers(32, 1000, 1000);
+    start_up();
+    for (int k = 0; k < 8; k++) begin
+      small_flows[k] = flow_for(k, 7);
+      three_word_flows[k] = flow_for(k, 24);
+    end
+
+    // sideband at every queue address
+    // Each address holds a last word of 7 bytes with the error flag, then last and other words of
+    // whole bytes without it.
+    for (int i = 0; i < 128; i++) begin
+      for (int k = 0; k < 8; k++) begin
+        p = make_packet(small_flows[k], 7);
+        p.error_in = 1;
+        send(p);
+      end
+    end
+    wait_drain(40000.0);
+    for (int i = 0; i < 128; i++) begin
+      for (int k = 0; k < 8; k++) send(make_packet(three_word_flows[k], 24));
+    end
+    wait_drain(40000.0);
+
+    // One slow output at a time
+    // Its lane waits on a full queue while the read pointer passes every address many times, so a
+    // free count that runs ahead of the reads overwrites a word that has not gone out.
+    for (int k = 0; k < 8; k++) begin
+      flow = flow_for(k, 256);
+      rx_rate[k] = 200;
+      for (int i = 0; i < 12; i++) send(make_packet(flow, 256));
+      wait_drain(20000.0);
+      rx_rate[k] = 1000;
+    end
+    check_counts(-1);
+  endtask
+
   // TEST: MARKERS
   task automatic test_markers();
     Flow pool[$];
@@ -2515,6 +2558,7 @@ module gotland_lb_tb;
       "config": test_config();
       "registers": test_registers();
       "markers": test_markers();
+      "queues": test_queues();
       "core_reset": test_core_reset();
       "egr_reset": test_egr_reset();
       "ahb_reset": test_ahb_reset();
