@@ -1687,8 +1687,8 @@ module gotland_lb_tb;
     wait_drain(40000.0);
 
     // One slow output at a time
-    // Its lane waits on a full queue while the read pointer passes every address many times, so a
-    // free count that runs ahead of the reads overwrites a word that has not gone out.
+    // Its lane waits on a full queue while the read pointer passes every address many times, and
+    // no queued word may be overwritten.
     for (int k = 0; k < 8; k++) begin
       flow = flow_for(k, 256);
       rx_rate[k] = 200;
