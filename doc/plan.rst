@@ -647,6 +647,6 @@ Die            249.05          124.47           30,999.25
 Core           244.73          120.15           29,404.31
 =============  ==============  ===============  ================
 
-Coverage runs in CI (``make coverage``): 100% of RTL lines and 99.8% of
-branches over the eleven bench runs, with two reasoned exclusions
+Coverage runs in CI (``make coverage``): 100% of RTL lines and branches over
+the twelve bench runs, with two reasoned exclusions
 (Gotland-LB verification, section Coverage).

@@ -35,9 +35,9 @@ coverage points, so only the RTL counts.
 
 The bench's test tasks end up in one coroutine of about 200,000 lines of C++,
 which gcc takes over 20 minutes to optimize, so the coverage build is not
-optimized. The whole script took about seven minutes on three threads in our
-last run, on a machine busy with a place-and-route run, and the eleven runs
-took 26 seconds of it.
+optimized. The whole script took about nine minutes on one thread in our last
+run, on a machine busy with a place-and-route run, and the twelve runs took
+45 seconds of it.
 
 Exclusions
 ----------
@@ -59,7 +59,7 @@ File                 Lines                                   Reason
 Results
 -------
 
-The figures below are from ``scripts/coverage.sh`` on the eleven runs of
+The figures below are from ``scripts/coverage.sh`` on the twelve runs of
 ``design.json``, with the exclusions applied.
 
 =======================  ===========  ======  ============  ======
@@ -69,7 +69,7 @@ File                     Lines        %       Branches      %
 ``lb_ahb_slave.sv``      63/63        100.0   18/18         100.0
 ``lb_bus_pipe.sv``       11/11        100.0   2/2           100.0
 ``lb_clock_mux.sv``      10/10        100.0   4/4           100.0
-``lb_distributor.sv``    280/280      100.0   134/135       99.3
+``lb_distributor.sv``    280/280      100.0   135/135       100.0
 ``lb_hash.sv``           53/53        100.0   28/28         100.0
 ``lb_hold_fifo.sv``      11/11        100.0   10/10         100.0
 ``lb_ingress.sv``        55/55        100.0   23/23         100.0
@@ -81,18 +81,18 @@ File                     Lines        %       Branches      %
 ``lb_reset_sync.sv``     8/8          100.0   2/2           100.0
 ``lb_sync.sv``           3/3          100.0   6/6           100.0
 ``lb_table.sv``          24/24        100.0   10/10         100.0
-Total                    955/955      100.0   407/408       99.8
+Total                    955/955      100.0   408/408       100.0
 =======================  ===========  ======  ============  ======
 
-Without the exclusions the totals are 955 of 972 lines (98.3%) and 407 of 420
-branches (96.9%). ``lb_clock_gate.sv`` and ``lb_ram_1r1w.sv`` hold only cell
+Without the exclusions the totals are 955 of 972 lines (98.3%) and 408 of 420
+branches (97.1%). ``lb_clock_gate.sv`` and ``lb_ram_1r1w.sv`` hold only cell
 and macro instances, so they have no coverage points.
 
-Not reached:
-
-- ``lb_distributor.sv``, the arm of ``free_pos`` that splits a release of
-  128 holding FIFO entries into 127 and 1. No run frees a whole lap of the
-  holding FIFO in one cycle, including the runs with 128-beat packets.
+Every counted line and branch is reached. The arm of ``free_pos`` in
+``lb_distributor.sv`` that splits a release of 128 holding FIFO entries into
+127 and 1 was the last one missed. The 128-beat packets that ``+test=parser``
+now sends back to back reach it, because each one frees a whole lap of the
+holding FIFO in one cycle.
 
 Apart from the exclusions, the first coverage runs missed the two error
 paths of the AHB slave that follow a held or waiting transfer, and the
@@ -193,6 +193,128 @@ excludes, so we wrote no test for them:
 On the release 1.1 RTL, with the cases of section ERROR_SEEN, the same command
 again catches 28 of 30 and 19 of 20, and the survivors are still 5, 12 and 92.
 None of the 50 drawn mutants lies in the new logic.
+
+Seeds 1 and 3
+-------------
+
+``--seed 1`` and ``--seed 3`` draw other mutants. On the release 1.1 bench the
+first caught 23 of 30 over all modules and 17 of 20 in control logic, and the
+second 23 of 30 and 19 of 20, so seed 1 missed the bar of 26. We read each
+survivor as a change at the ports, and wrote a test from the Gotland-LB
+interface and plan wherever the ports can show it. The RTL is unchanged. We
+ran each survivor on the command's own mutated netlist with
+``+signoff_mutant=N``, most of them also by hand on a copy of the RTL, and
+checked that the unchanged RTL passes every run.
+
+One run is new, ``+test=queues``, for the output queues. The others are
+extensions of existing runs.
+
+=======  ================================================  ====================================================
+Seed,    Change                                            Test that catches it
+mutant
+=======  ================================================  ====================================================
+1, 2     the lap bit of descriptor entry 13's start        ``+test=parser`` sends 34 packets of 128 beats back
+         toggles every cycle                               to back, so that each entry waits at the head of an
+                                                           almost full holding FIFO for its last beat. While
+                                                           entry 13 waits, the free count swings by 128, the
+                                                           ingress grants credits it has no room for, and
+                                                           packets leave corrupted.
+1, 11    the core sets the error flag of its acknowledge   ``+test=core_reset`` makes 56 accesses with the core
+         in reset only when no request waits               reset falling in 0.25 ns steps across the request's
+                                                           arrival. A write of 1 to ``MARKER_INTERVAL`` that
+                                                           gets ERROR must send no marker (section Access:
+                                                           ERROR means not carried out), and a TABLE_ENTRIES
+                                                           read answered OKAY must return the table size. The
+                                                           mutant answers ERROR to writes already carried out,
+                                                           and their markers appear on every output.
+1, 12    out4's waiting marker is dropped when the         ``+test=markers`` holds every output over two
+         crossing cannot take it at once                   expiries and expects exactly two markers on each
+                                                           afterwards, one from each side (section Markers and
+                                                           the watermark). out4 sends one.
+3, 1     lane B chooses its next packet only when idle     ``+test=workload`` sends 2, 3 and 4 beat packets over
+                                                           all outputs and expects 1,000 beats per 1,000
+                                                           cycles (plan, section Two lanes). Lane B leaves a
+                                                           gap after each packet, 833 for 2 beats.
+3, 3     a write to ``WATERMARK_LO`` also takes the        ``+test=registers`` moves the upper half of W, writes
+         upper-half snapshot                               ``WATERMARK_LO`` and expects ``WATERMARK_HI`` to keep
+                                                           the value of the last read.
+3, 4     bit 2 of queue 6's read pointer is stuck at 1     ``+test=queues`` slows one output at a time, so its
+         in the core's synchronizer                        lane waits on a full queue while the read pointer
+                                                           passes every address. The core counts up to 7 words
+                                                           too many free and overwrites words still queued.
+3, 7     the endpoint compare drops the term decided by    ``+test=parser`` sends both directions of flows whose
+         16-bit slice 1                                    endpoints agree down to each slice in turn (IPv6
+                                                           prefixes, IPv4 and MAC upper halves, equal
+                                                           addresses) against the reference key.
+3, 11    lookups read bit 1 of table entry 95 as 1         ``+test=config`` sends a packet through every entry,
+                                                           with the table at i mod 8 and then inverted.
+3, 24    queue 5 reads byte-count bit 1 as 0 at one        ``+test=queues`` puts a last word of 7 bytes with the
+         address                                           error flag at every address of every queue, then
+                                                           last and other words with these bits clear.
+=======  ================================================  ====================================================
+
+With these tests ``signoff run signoff/gotland_lb.toml --only mutants --seed 1``
+catches 26 of 30 over all modules (87%, bar 85%) and 17 of 20 in control logic
+(85%, bar 70%), and ``--seed 3`` catches 29 of 30 and 19 of 20. With the
+default seed it catches 28 of 30 and 19 of 20 as before, and the survivors
+are still 5, 12 and 92. The twelve bench runs took 8.1 s together.
+
+Spread traffic of one-beat packets passes about 870 beats per 1,000 cycles,
+because each packet takes a descriptor entry (plan, section Ingress credit
+loop), so that size is not held to 1,000. The core reset sweep must see both
+ERROR and OKAY answers, or it has missed the cycle it aims at. In our runs 46
+of the 56 accesses were refused.
+
+The other survivors change no port in any case that the interface defines, so
+we wrote no test for them:
+
+- Seed 1, mutant 0 holds the write enable of queue 3's macro high, so the word
+  at the write address is written every cycle. A lane issues a word only with
+  eight words free, and at most four are then on their way, so the write
+  address never holds a word still queued. ``+test=queues`` keeps every queue
+  full and passes.
+- Seed 1, mutant 7 sets bit 8 of the request address while the AHB slave is in
+  reset and the core is not. The core reads the address only when it takes a
+  request. In function mode it sees the slave's reset no later than the last
+  request, through synchronizers of the same depth, and refuses it unread. In
+  test mode the core can take that request after the reset, but bit 8 set turns
+  every mapped word address into an unmapped one (0x400 to 0x7FC, or table
+  entries 256 and up). A write is then ignored, and a read's data never reaches
+  the bus, because the slave abandoned that transfer at its reset. The
+  interface allows this, since such a request is carried out at most once.
+- Seed 1, mutant 15 lets scan_clk's branch of the hclk mux open without waiting
+  for the hclk branch to close. The hclk branch closes within two hclk falling
+  edges (8 ns) and scan_clk's opens after two of its own (more than 10 ns), so
+  the branches never overlap. The hclk domain gets its first scan_clk edge up
+  to a cycle earlier, inside the 8 scan_clk cycles after entry in which no
+  transfer may start.
+- Seed 1, mutant 26 lets queue 4 reopen for writing after a flush even when the
+  core already sees a new egress reset. That happens only when the flush
+  acknowledge and the reset reach the core in the same cycle. One cycle later,
+  the design opens for that cycle too. Words written in the cycle are discarded
+  by the flush that follows the reset in both cases, and the interface leaves
+  open the cycle in which the core sees the reset.
+- Seed 1, mutant 98 (control) clears header byte 19 at every beat instead of
+  only at a first beat. Byte 19 is never part of the key of a frame that the
+  interface defines: it is the IPv4 identification, the IPv6 payload length,
+  the traffic class behind one tag or the inner tag behind two. It would be a
+  port byte only for an IPv4 IHL of 1, whose hash the interface leaves
+  unspecified.
+- Seed 1, mutant 106 (control) resets the AHB request toggle to 1 instead of 0.
+  Both sides only compare toggles, and each realigns to the other at its reset,
+  so the mutant behaves as the design with every toggle of the handshake
+  inverted.
+- Seed 1, mutant 107 (control) clears queue 7's egress pointers, sideband line,
+  flush acknowledge and marker toggles at an egress reset alone. The flush
+  after every egress reset loads the pointers and the line from the
+  synchronized write pointer, and the marker toggles realign while the egress
+  waits for it. A cleared acknowledge can only make the core ask for that flush
+  once more.
+- Seed 3, mutant 12 holds OCC B's capture controller in reset in function mode,
+  the same case as 92 above.
+- Seed 3, mutant 92 (control) copies the core's read data into ``hrdata`` in
+  every wait state, not only in the last. The value in the last cycle, the only
+  one that AHB-Lite gives a meaning, is the same.
 
 ERROR_SEEN
 ==========

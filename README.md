@@ -119,9 +119,11 @@ Open:
 - the release run of 1.1 (`make signoff` from a clean checkout, then `signoff run --release`);
 - eleven held base nets were routed again (listed in runs/r12_patch.rst), against the plan's
   "every other net held": their wires crossed the new flops' M2 or blocked their pins;
-- signoff's mutant draw has put no mutant in the new logic (default seed and seeds 1 to 3), and
-  seeds 1 and 3 fail the all-module bar (23 of 30); the default draw catches 28 of 30 with
-  survivors 5, 12 and 92 (doc/verification.rst, section Mutants);
+- signoff's mutant draw has put no mutant in the new logic (default seed and seeds 1 to 3). With
+  the tests added for their survivors, seed 1 catches 26 of 30 over all modules and 17 of 20 in
+  control logic, seed 3 29 of 30 and 19 of 20, and the default draw 28 of 30 and 19 of 20. The
+  survivors left change no port in any case that the interface defines, and seed 2 was not run
+  again (doc/verification.rst, section Mutants);
 - what moved the egress reset path from +53.5 ps (r08) to +25.1 ps (r09) was not found, since
   r08's database was not rebuilt;
 - every figure through a register file rests on its typical-only view with a 10% derate, so power,
