@@ -35,9 +35,10 @@ for integration:
 - The committed LEF and Liberty views are in ``views/``, where sign-off's
   rebuilt check holds them to a fresh ``make views``.
 
-Release 1.1 is not signed off (README, section Status): the figures of its
-sign-off run r12 are in runs/r12_patch.rst, and no release run from a clean
-checkout has been made. Every figure below is release 1.0's.
+Release 1.1 is not signed off (README, section Status): its release run r13,
+``make signoff`` from a clean checkout, ends SIGNOFF OPEN with equiv open on
+a tool row (runs/r13_release.rst), and its views there equal the committed
+ones. Every figure below is release 1.0's.
 
 Hand-off views
 ==============

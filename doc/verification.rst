@@ -332,7 +332,9 @@ own expected values. Each was written from the Gotland-LB interface.
   ``STATUS`` to read 0x2. The case is aimed at a sticky flop that gets a
   clock edge only while a register access runs. The RTL cannot do that, but a
   layout change can, so the case matters most on the netlists (section Netlist
-  runs). We have not run it on a release 1.1 netlist.
+  runs). Sign-off's gatesim ran it on the synthesized and the routed release
+  1.1 netlists in runs r12 and r13, from four start states each, and it
+  passed.
 - ``+test=registers`` then writes 0, a 1 to ``TS_DECREASE`` alone, ones to
   every other ``STATUS`` bit and ones to ``CONTROL``, ``HASH_SEED``,
   ``DROP_COUNT`` and an unmapped address, and reads ``STATUS`` after each. The
@@ -396,7 +398,8 @@ while the 1.1 synthesis built the same function another way. The check writes
 the miter of its undecided points to ``abc.rest.aig``. ``make equiv-rest``
 (``scripts/equiv_rest.sh``) runs ABC's ``iprove`` on it after every sign-off
 run of ``make signoff`` and passes only on UNSATISFIABLE. On r12's miter it
-answered UNSATISFIABLE in 3 s. The self-test shows it pass on an
+answered UNSATISFIABLE in 3 s, and on the miter of release run r13, the same
+point again, in under 1 s. The self-test shows it pass on an
 unsatisfiable miter and fail on a satisfiable one and on a missing file. This
 stands in for the one point only; equiv stays open in signoff/pending.
 

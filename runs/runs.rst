@@ -3,7 +3,7 @@ Flow runs
 =========
 
 Each run was made with the flow's Makefile at the commit named, r01 and r02 on four threads and
-r03 to r06 on eight and r07 to r10 on twelve, from a clean build folder or, where the record says so, from the
+r03 to r06 on eight and r07 to r13 on twelve, from a clean build folder or, where the record says so, from the
 synthesis of r01. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty.
 Before the clock tree the clocks are ideal and the parasitics are placement estimates.
 
@@ -23,6 +23,7 @@ r09    cda9b40  signoff       +25.1 ps SS   +25.1 ps SS    0.0 ps    +0.9 ps    
 r10    8fa44db  signoff       +25.1 ps SS   +25.1 ps SS    0.0 ps    +0.9 ps    0           0        release run; SIGNOFF PASS; equal to r09
 r11    b7b0d23  ECO, stopped  +51.1 ps WC   +51.7 ps WC    n/a       +1.2 ps    n/a         2 short  release 1.1 ECO on the rebuilt 1.0 base; 34 cells added, 10 removed
 r12    f242d5f  signoff OPEN  +51.7 ps SS   +51.7 ps SS    0.0 ps    +0.9 ps    n/a         0        release 1.1 ECO; 11 cells added, 0 removed; equiv open (tool)
+r13    427863b  signoff OPEN  +51.7 ps SS   +51.7 ps SS    0.0 ps    +0.9 ps    0           0        release 1.1 release run; equal to r12; --release FAIL on equiv
 =====  =======  ============  ============  =============  ========  =========  ==========  ======  =====================================
 
 WNS and hold in the flow columns are the flow's own repair figures over both corners at once
@@ -59,8 +60,15 @@ open on a tool row.
 r10 is the release run, ``make signoff`` from a clean checkout of the commit named
 (runs/r10_release.rst): SIGNOFF PASS, every own check passing, and every sign-off figure but one simulation time equal to r09's.
 
+r13 is release 1.1's release run, ``make signoff`` from a clean checkout of the commit named
+(runs/r13_release.rst). Its base rebuilt release 1.0's route with no overflow, and every figure
+of the patch, repair and held routing equals r12's. Its WNS and hold columns are sign-off's on
+the ECO database: SIGNOFF OPEN with equiv open on its tool row, every own check passing, and
+``signoff run --release`` SIGNOFF FAIL on the same equiv row.
+
 Records: r01_placement.rst, r02_cts_attempt.rst, r03_upright_queues.rst, r04_routed.rst,
 r05_tree_trials.rst (the tree alone on r04's placement), r05_r06_closure.rst, eco_r04_trial.rst
 (the ECO stage on r04's database), r06_eco.rst (the ECO passes and a tree trial on r06),
 r07_release.rst, r08_closure.rst, r09_closure.rst, r10_release.rst, r11_patch.rst (the release 1.1
-ECO on the rebuilt 1.0 base), r12_patch.rst (the release 1.1 ECO by term insertion, to sign-off).
+ECO on the rebuilt 1.0 base), r12_patch.rst (the release 1.1 ECO by term insertion, to sign-off), r13_release.rst (release
+1.1's release run).

@@ -12,7 +12,7 @@ gotland_lb,exceptions,28
 gotland_lb,hold_slack_ns,0.00094
 gotland_lb,max_delays_ns,1.4333
 gotland_lb,period_ns,1
-gotland_lb,power_mw,129.811
+gotland_lb,power_mw,131.738
 gotland_lb,setup_slack_ns,0.05167
 gotland_lb,synth_cells,67957
 gotland_lb,timed_endpoints,115200
