@@ -316,6 +316,67 @@ we wrote no test for them:
   every wait state, not only in the last. The value in the last cycle, the only
   one that AHB-Lite gives a meaning, is the same.
 
+Seed 2
+------
+
+``signoff run signoff/gotland_lb.toml --only mutants --seed 2 -j 3`` on the
+bench before the change below caught 28 of 30 over all modules (bar 26) and
+16 of 20 in control logic (bar 14), in 568 s. Six mutants survived. We read
+each as a change at the ports, as for seeds 1 and 3. The RTL is unchanged.
+
+=======  ================================================  ====================================================
+Mutant   Change                                            Test that catches it
+=======  ================================================  ====================================================
+2        descriptor entry 29 counts as written out from    ``+test=markers`` holds one output at a time while a
+         its allocation on                                 1,500-byte packet for it and two short packets for
+                                                           other outputs go in, 32 rounds of three packets, so
+                                                           the held packet takes every descriptor entry. The
+                                                           packet cannot fit its queue, so W must read its
+                                                           timestamp and no marker may carry more (section
+                                                           Markers and the watermark). The mutant moves W on
+                                                           to the next packet and out0 to out7 send markers
+                                                           above it.
+=======  ================================================  ====================================================
+
+We ran ``+test=markers`` on the unchanged RTL, which passed, and on the
+command's mutated netlist with ``+signoff_mutant=2``, which failed with 41
+errors:
+
+.. code-block:: text
+
+   ERROR at 33141.838 ns: out0: marker W 4294968818 is above the timestamp 4294968814 of a packet still in flight
+
+The run now takes 37 us of simulated time, 0.4 s. We have not yet rerun the
+whole bench, the seed 2 mutants, the other seeds or the coverage with this
+test.
+
+The other five change no port in a case that the interface defines, or are
+not caught yet:
+
+- 22 clears bit 58 of the newest written timestamp, which W takes when nothing
+  is in flight. Every packet is the oldest in flight for at least one cycle
+  before it retires, so W has already taken its timestamp, and W only moves
+  up. The cleared value is never above W and is never taken.
+- 92 never clears the AHB request toggle at a reset. The core's acknowledge
+  follows the request toggle whenever the core or the slave is in reset, so
+  the two sides agree after every reset whatever the toggle holds, as for seed
+  1, mutant 106.
+- 105 lets queue 2's egress read words into its prefetch while it waits for a
+  flush or after the flush word. Sending is held by the same condition, and
+  the flush then empties the prefetch and sets the read pointer to the write
+  pointer. The core does not write while the flush is pending, so the extra
+  reads free no space that it can use.
+- 107 lets queue 2 flush again in each of the four cycles before it
+  acknowledges. The core writes nothing until it sees the acknowledge, so each
+  repeat loads the same write pointer, and no marker can arrive in those
+  cycles because the core takes markers only while writing is open.
+- 93 lets the core see the slave's reset one core cycle later. In function
+  mode a request cannot reach the core in that cycle, because masters drive
+  IDLE during ``hresetn`` and the reset stays high for five hclk cycles. In test
+  mode it can: a write waiting for the core, then ``hresetn`` low over two or
+  more capture triggers, is refused by the design and carried out by the
+  mutant, which section Resets forbids. That case is not in the bench yet.
+
 ERROR_SEEN
 ==========
 

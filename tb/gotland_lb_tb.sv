@@ -1707,6 +1707,9 @@ module gotland_lb_tb;
     Packet p;
     int markers_before;
     int held_markers[8];
+    int held;
+    logic [31:0] w_low;
+    logic [31:0] w_high;
 
     set_receivers(32, 1000, 1000);
     start_up();
@@ -1789,6 +1792,31 @@ module gotland_lb_tb;
         fail($sformatf("out%0d sent %0d markers after a hold over two expiries, 2 expected", k,
                        sb.markers_out[k] - held_markers[k]));
       end
+    end
+
+    // a packet longer than its held queue stays in flight
+    // W must hold its timestamp until the hold ends, while the two packets behind it go out on
+    // other outputs. Three packets a round put the held one in each of the 32 descriptor entries.
+    reg_write(MARKER_INTERVAL, 32'd7);
+    for (int r = 0; r < 32; r++) begin
+      held = r % 8;
+      rx_hold[held] = 1;
+      p = make_packet(wide_flows[held], 1500);
+      sb.w_limit = p.ts;
+      send(p);
+      send(make_packet(flows[(held + 1) % 8], 16));
+      send(make_packet(flows[(held + 2) % 8], 16));
+      wait_sent(5000.0);
+      core_cycles(100);
+      reg_read(WATERMARK_LO, w_low);
+      reg_read(WATERMARK_HI, w_high);
+      if ({w_high, w_low} != p.ts) begin
+        fail($sformatf("watermark reads %0d while out%0d holds packet %0d with ts %0d", {w_high, w_low}, held,
+                       p.id, p.ts));
+      end
+      rx_hold[held] = 0;
+      sb.w_limit = '1;
+      wait_drain(5000.0);
     end
 
     // every idle output settles on the newest timestamp

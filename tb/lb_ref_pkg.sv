@@ -482,6 +482,7 @@ package lb_ref_pkg;
     bit check_marker_order = 1;
     bit check_marker_ts = 1;
     int spacing_limit = 0;  // data words allowed between two markers, 0 for no limit
+    logic [63:0] w_limit = '1;  // timestamp of a packet known to be not completely written
     bit marker_seen[8] = '{default: 0};
     logic [63:0] marker_w[8] = '{default: 0};
     int markers_out[8] = '{default: 0};
@@ -688,6 +689,9 @@ package lb_ref_pkg;
       end
       if (sent.size() > 0 && w > newest_ts) begin
         fail($sformatf("out%0d: marker W %0d is above every timestamp sent (newest %0d)", k, w, newest_ts));
+      end
+      if (w > w_limit) begin
+        fail($sformatf("out%0d: marker W %0d is above the timestamp %0d of a packet still in flight", k, w, w_limit));
       end
       if (spacing_limit > 0 && spacing_armed[k] && spacing_now[k] > spacing_limit) begin
         fail($sformatf("out%0d: %0d data words between two markers, limit %0d", k, spacing_now[k],
