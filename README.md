@@ -24,7 +24,7 @@ is held. Sign-off's equiv check leaves one register of the unchanged hash unit u
 its fixed SAT budget; ABC's iprove proves that point (pending row `gotland_lb:equiv`, whose reason
 starts with 'tool:'). The figures in the table below are release 1.1's from run r13
 (runs/r13_release.rst) where a row names r13, and release 1.0's from r10 elsewhere. Commits after
-427863b change tests and documents only.
+427863b change tests and documents only (a `+test=markers` case for a seed 2 survivor).
 
 Release 1.0 stays buildable as released: `make base` rebuilds its handed-off database under
 `build/base_1.0` with its own files, and `git checkout 8fa44db && make signoff` repeats its
@@ -126,8 +126,11 @@ Open:
   the tests added for their survivors, seed 1 catches 26 of 30 over all modules and 17 of 20 in
   control logic, seed 3 29 of 30 and 19 of 20, and the default draw 28 of 30 and 19 of 20 (in
   r13 too). The survivors left of those draws change no port in any case that the interface
-  defines (doc/verification.rst, section Mutants). Seed 2 catches 28 of 30 and 16 of 20 on the
-  current bench (`signoff run --only mutants --seed 2`); its six survivors have not yet been read;
+  defines (doc/verification.rst, section Mutants). Seed 2 caught 28 of 30 and 16 of 20 on the
+  bench of 427863b (`signoff run --only mutants --seed 2`). Of its six survivors, mutant 2 is now
+  caught by a new `+test=markers` case on the command's mutated netlist, four change no port, and
+  mutant 93 can be shown in test mode but has no test yet (a listed miss). Seed 2 and the other
+  draws have not been rerun with the new case, and coverage was last measured without it;
 - what moved the egress reset path from +53.5 ps (r08) to +25.1 ps (r09) was not found, since
   r08's database was not rebuilt;
 - the ECO follows the plan of a base rebuilt from an archive of 8fa44db with the new RTL in
