@@ -20,13 +20,11 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/gotland_lb/base
 PLACED_ODB   = $(FLOW_RESULTS)/3_place.odb
 ROUTED_ODB   = $(FLOW_RESULTS)/6_final.odb
 
-# The post-route ECO of a full run writes its own database. Release 1.1 is release 1.0's database
-# with the functional ECO of flow/patch.mk, which the checks, the views and sign-off read.
+# The post-route ECO writes the database that the checks, the views and sign-off read.
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/gotland_lb/eco
-FINAL_ODB    = $(PATCH_RESULTS)/6_final.odb
-FINAL_SPEF   = $(PATCH_RESULTS)/6_final.spef
-FINAL_GDS    = $(PATCH_RESULTS)/6_final.gds
-FINAL_CHAINS = $(PATCH_RESULTS)/scan_chains.txt
+FINAL_ODB    = $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF   = $(ECO_RESULTS)/6_final.spef
+FINAL_GDS    = $(ECO_RESULTS)/6_final.gds
 OPENROAD     = openroad -exit -no_init -no_splash -threads 4
 
 # Floorplan and scan targets of the placed design and the flow's settings
@@ -59,5 +57,4 @@ final:
 	$(ORFS) finish
 
 include flow/eco.mk
-include flow/patch.mk
 include flow/views.mk

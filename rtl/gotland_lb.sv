@@ -183,7 +183,6 @@ module gotland_lb #(
   logic [INDEX_BITS-1:0] table_rd_index;
   logic [2:0]            table_rd_output;
   logic                  ts_decrease;
-  logic                  error_last;
   logic [63:0]           watermark;
   logic [7:0]            pkt_written;
   logic                  pkt_dropped;
@@ -245,7 +244,6 @@ module gotland_lb #(
     .table_rd_index    (table_rd_index),
     .table_rd_output   (table_rd_output),
     .ts_decrease       (ts_decrease),
-    .error_last        (error_last),
     .watermark         (watermark),
     .pkt_written       (pkt_written),
     .pkt_dropped       (pkt_dropped)
@@ -296,8 +294,7 @@ module gotland_lb #(
     .beat_error   (beat_error),
     .beat_data    (beat_data),
     .beat_ts      (beat_ts),
-    .ts_decrease  (ts_decrease),
-    .error_last   (error_last)
+    .ts_decrease  (ts_decrease)
   );
 
   lb_hold_fifo u_hold_fifo (

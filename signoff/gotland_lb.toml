@@ -3,23 +3,12 @@ design = "design.json"
 
 [vars]
 flow = "build/orfs/results/asap7/gotland_lb"
-layout = "patch"
+layout = "eco"
 
 [files]
 synth = "$flow/base/1_2_yosys.v"
 odb = "$flow/$layout/6_final.odb"
 gds = "$flow/$layout/6_final.gds"
-
-# Release 1.1 is release 1.0's handed-off database with STATUS.ERROR_SEEN added by a functional
-# ECO. Its placement, pins, outline and clock tree are held to the base.
-[frozen]
-start = "build/base_1.0/build/orfs/results/asap7/gotland_lb/eco/6_final.odb"
-keep = ["pins", "outline", "placement", "clock_tree"]
-# The two new flops join core clock leaves (clock_tree). No base cell is removed or moved: the
-# read term of u_regs.ack_rdata[1] keeps its cells and takes the new term through one added gate.
-# Each base cell is in its place; fill is not compared.
-except = ["u_ingress.error_last$_SDFF_PN0_", "u_regs.error_seen$_SDFFE_PN0P_"]
-reason = "release 1.1 is an ECO on release 1.0's layout, whose views integration holds; the new STATUS.ERROR_SEEN flops join core clock leaves"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -131,14 +120,3 @@ scheme = "qualified"
 from = ["g_queue[*].u_queue.sideband"]
 to = ["g_queue[*].u_queue.side_pick"]
 reason = "sideband words of the queue FIFO, read only below the synchronized Gray write pointer"
-
-# HAND-OFF VIEWS
-# Integration holds the committed abstract and Liberty views, so each must be the one that make
-# signoff has just built from the signed-off database (make views-commit copies them).
-[[rebuilt]]
-committed = "views/gotland_lb.lef"
-built = "build/views/gotland_lb.lef"
-
-[[rebuilt]]
-committed = "views/gotland_lb_*.lib"
-built = "build/views/gotland_lb_*.lib"
