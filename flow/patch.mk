@@ -1,24 +1,43 @@
 # RELEASE 1.0 BASE
-# Release 1.0's handed-off database, rebuilt with that release's own files and flow from an archive
-# of its commit. The archive's content is fixed, so the base is built once.
-BASE_COMMIT  := 8fa44db
-BASE_DIR     := $(CURDIR)/build/base_1.0
-BASE_RESULTS := $(BASE_DIR)/build/orfs/results/asap7/gotland_lb
-BASE_ODB     := $(BASE_RESULTS)/eco/6_final.odb
-BASE_SPEF    := $(BASE_RESULTS)/eco/6_final.spef
-BASE_CHAINS  := $(BASE_RESULTS)/base/scan_chains.txt
+# Release 1.0's handed-off database, built in place by the flow of flow/flow.mk and flow/eco.mk.
+BASE_ODB     = $(ECO_RESULTS)/6_final.odb
+BASE_SPEF    = $(ECO_RESULTS)/6_final.spef
+BASE_CHAINS  = $(FLOW_RESULTS)/scan_chains.txt
 
-.PHONY: base patch patch-bad
+.PHONY: base eco-tree eco-synth patch patch-bad
 
-base: $(BASE_ODB)
+base: eco
 
-$(BASE_DIR)/Makefile:
-	rm -rf $(BASE_DIR)
-	mkdir -p $(BASE_DIR)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)
+# RELEASE 1.1: THE PATCHED COPY
+# Release 1.1 is release 1.0's tree with the patches of eco/ applied, in name order and with no
+# fuzz, to a copy under build/eco/tree. The copy holds every file that a patch touches and every
+# file that the copy's synthesis and bench read; its design file names paths inside the copy only.
+# The copy is made in a scratch folder and then synced by content, so that a file whose content
+# is unchanged keeps its date and the stages after it are not redone.
+ECO_TREE       = build/eco/tree
+ECO_PATCHES    = $(sort $(wildcard eco/*.patch))
+ECO_TREE_INPUT = rtl tb flow constraints doc/interface.rst design.json
+ECO_TREE_STAMP = build/eco/tree.stamp
 
-$(BASE_ODB): | $(BASE_DIR)/Makefile
-	$(MAKE) -C $(BASE_DIR) eco
+eco-tree:
+	scripts/eco_tree.sh $(ECO_TREE) $(ECO_PATCHES)
+
+$(ECO_TREE_STAMP): $(ECO_PATCHES) scripts/eco_tree.sh scripts/eco_design.py $(shell find $(ECO_TREE_INPUT) -type f)
+	scripts/eco_tree.sh $(ECO_TREE) $(ECO_PATCHES)
+	touch $@
+
+# The copy's synthesis, with the release's own synthesis script and settings (its copy of flow/)
+ECO_SYNTH_RESULTS = $(FLOW_WORK)/results/asap7/gotland_lb/eco_synth
+ECO_SYNTH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(ECO_TREE)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	FLOW_VARIANT=eco_synth
+
+eco-synth: $(ECO_TREE_STAMP)
+	$(ECO_SYNTH_ORFS) synth
 
 # FUNCTIONAL ECO
 # The new RTL's synthesis gives the changed registers' cones, which are copied into the base with
@@ -33,10 +52,10 @@ PATCH_CELLS   = $(PATCH_OBJECTS)/patch_cells.txt
 PATCH_REPORT  = $(PATCH_REPORTS)/patch.rpt
 PATCH_REPAIR  = $(PATCH_REPORTS)/patch_repair.rpt
 PATCH_TIMING  = $(PATCH_REPORTS)/eco_timing.rpt
-PATCH_SYNTH   = $(FLOW_RESULTS)/1_synth.odb
+PATCH_SYNTH   = $(ECO_SYNTH_RESULTS)/1_synth.odb
 PATCH_TCL     = flow/patch.tcl flow/patch_procs.tcl flow/patch_logic.tcl
 
-patch: base synth
+patch: base eco-synth
 	$(MAKE) --no-print-directory $(PATCH_TIMING) $(PATCH_PATHS)
 
 $(PATCH_OBJECTS)/patched.odb: $(BASE_ODB) $(PATCH_SYNTH) $(PATCH_TCL)
@@ -93,7 +112,7 @@ $(PATCH_RESULTS)/6_1_fill.odb: $(PATCH_OBJECTS)/patch_shift.odb $(PATCH_CELLS) $
 	  ECO_HELD_CELLS=$(PATCH_CELLS) ECO_HELD_RELEASE=2 ECO_HELD_ROUNDS=5 \
 	  ECO_HELD_THREADS=$(ECO_CORES) $(PATCH_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_held_route.tcl \
 	  RUN_LOG_NAME_STEM=patch_route
-	cp $(BASE_RESULTS)/eco/6_1_fill.sdc $(PATCH_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_1_fill.sdc
 
 $(PATCH_RESULTS)/6_final.odb: $(PATCH_RESULTS)/6_1_fill.odb
 	$(PATCH_ORFS) do-6_report do-gds

@@ -1,7 +1,9 @@
 # HAND-OFF VIEWS
-# Built from the final database by default. An ECO variant is handed off by pointing VIEWS_ODB,
-# VIEWS_SPEF and VIEWS_GDS at its results.
+# Built from release 1.0's handed-off database into build/views by default. Release 1.1's are
+# built into build/views_eco by pointing VIEWS, VIEWS_ODB, VIEWS_SPEF, VIEWS_GDS and VIEWS_CHAINS
+# at its results (make eco-views).
 VIEWS_ODB     ?= $(FINAL_ODB)
+VIEWS_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.txt
 VIEWS_SPEF    ?= $(FINAL_SPEF)
 VIEWS_GDS     ?= $(FINAL_GDS)
 VIEWS         ?= $(CURDIR)/build/views
@@ -27,7 +29,7 @@ views: $(VIEWS)/gotland_lb.gds $(VIEWS)/gotland_lb.lef $(VIEWS)/gotland_lb.v $(V
 	$(VIEWS)/gotland_lb_scan_chains.txt
 
 # Chain order, domain and length, one line a chain, as the scan stitch and the ECO wrote them
-$(VIEWS)/gotland_lb_scan_chains.txt: $(FINAL_CHAINS)
+$(VIEWS)/gotland_lb_scan_chains.txt: $(VIEWS_CHAINS)
 	mkdir -p $(VIEWS)/logs
 	cp $< $@
 
@@ -76,10 +78,10 @@ views-bad: views
 	grep -q "FAIL func SS liberty clock pins" $(VIEWS)/logs/bad_liberty.log
 
 # COMMITTED VIEWS
-# The release commits its abstract and its Liberty views, which sign-off's rebuilt check holds to
-# the ones that make views has just built into build/views.
+# The release commits its abstract, its Liberty views and its scan chain table, which the ECO
+# level's rebuilt check holds to the ones that make eco-views has just built (make eco-views-commit).
 VIEWS_COMMITTED := views
 
-views-commit: $(VIEWS)/gotland_lb.lef $(VIEWS_LIBS)
+views-commit: $(VIEWS)/gotland_lb.lef $(VIEWS_LIBS) $(VIEWS)/gotland_lb_scan_chains.txt
 	mkdir -p $(VIEWS_COMMITTED)
-	cp $(VIEWS)/gotland_lb.lef $(VIEWS_LIBS) $(VIEWS_COMMITTED)/
+	cp $(VIEWS)/gotland_lb.lef $(VIEWS_LIBS) $(VIEWS)/gotland_lb_scan_chains.txt $(VIEWS_COMMITTED)/

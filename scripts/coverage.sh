@@ -1,5 +1,8 @@
 #!/usr/bin/env bash
-# usage: scripts/coverage.sh [--info FILE] [--exclusions FILE] [--out DIR] [--min PERCENT]
+# usage: scripts/coverage.sh [--design FILE] [--info FILE] [--exclusions FILE] [--out DIR] [--min PERCENT]
+# --design names the design file (design.json by default). Its folder is the tree whose rtl/ is
+# judged and whose tb/ gives the cell and macro models: release 1.1's patched copy is judged with
+# --design build/eco/tree/design.json.
 # With --info (or COVERAGE_INFO) an existing lcov file is judged, and nothing is built or run.
 set -euo pipefail
 
@@ -8,12 +11,14 @@ cd "$root"
 
 out=build/verif/coverage
 info=${COVERAGE_INFO:-}
-exclusions=${COVERAGE_EXCLUSIONS:-tb/coverage_exclusions.txt}
+design=design.json
+exclusions=${COVERAGE_EXCLUSIONS:-}
 minimum=90
 threads=${COVERAGE_THREADS:-4}
 
 while [ $# -gt 0 ]; do
   case "$1" in
+    --design) design=$2; shift 2 ;;
     --info) info=$2; shift 2 ;;
     --exclusions) exclusions=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
@@ -21,6 +26,8 @@ while [ $# -gt 0 ]; do
     *) echo "FAIL unknown argument $1"; exit 1 ;;
   esac
 done
+tree=$(dirname "$design")
+exclusions=${exclusions:-$tree/tb/coverage_exclusions.txt}
 
 die() {
   echo "FAIL $1"
@@ -30,7 +37,7 @@ die() {
 }
 
 summary() {
-  python3 scripts/coverage_summary.py --info "$1" --exclusions "$exclusions" --root . --prefix rtl/ \
+  python3 scripts/coverage_summary.py --info "$1" --exclusions "$exclusions" --root "$tree" --prefix rtl/ \
     --min "$minimum" --missed "$out/missed.txt" --result "$out/coverage.result"
 }
 
@@ -48,19 +55,21 @@ fi
 for tool in verilator verilator_coverage; do
   command -v "$tool" > /dev/null || die "$tool not found"
 done
-[ -f design.json ] || die "missing design.json"
+[ -f "$design" ] || die "missing $design"
 rm -rf "$out"
 mkdir -p "$out/runs"
 
 # SOURCES
 # The file list and the runs come from design.json, so they match what sign-off builds.
-python3 - "$out" << 'EOF' || die "design.json does not give the bench's files and runs"
+python3 - "$out" "$design" << 'EOF' || die "$design does not give the bench's files and runs"
 import json, os, sys
-out = sys.argv[1]
-design = json.load(open("design.json"))
+out, design_file = sys.argv[1], sys.argv[2]
+tree = os.path.dirname(design_file)
+design = json.load(open(design_file))
 bench = design["bench"]
-cells = sorted(os.path.join("tb/cells", name) for name in os.listdir("tb/cells") if name.endswith(".sv"))
-files = ["tb/macro/fakeregfile_128x64.sv"] + cells + design["files"] + bench["files"]
+cell_dir = os.path.join(tree, "tb/cells")
+cells = sorted(os.path.join(cell_dir, name) for name in os.listdir(cell_dir) if name.endswith(".sv"))
+files = [os.path.join(tree, "tb/macro/fakeregfile_128x64.sv")] + cells + design["files"] + bench["files"]
 missing = [name for name in files if not os.path.isfile(name)]
 if missing or not bench["plusargs"]:
     print("missing: " + " ".join(missing) if missing else "no bench runs")
@@ -76,10 +85,8 @@ with open(os.path.join(out, "top.txt"), "w") as handle:
 EOF
 
 # Only rtl/ is judged, so the bench and the models are built without coverage points.
-cat > "$out/coverage.vlt" << 'EOF'
-`verilator_config
-coverage_off -file "tb/*"
-EOF
+printf '`verilator_config\ncoverage_off -file "%s"\n' "$(python3 -c 'import os,sys; print(os.path.normpath(os.path.join(sys.argv[1], "tb")) + "/*")' "$tree")" \
+  > "$out/coverage.vlt"
 
 # BUILD
 # The bench's test tasks end up in one coroutine of about 200,000 lines, which gcc takes over
