@@ -262,5 +262,5 @@ ci-flow:
 ci:
 	mkdir -p $(BUILD)/logs
 	$(MAKE) eco-tree
-	$(MAKE) -j3 --output-sync=target ci-bench ci-eco-bench ci-flow
-	$(MAKE) eco-coverage coverage-bad eco-patch-bad eco-bench-bad selftest
+	$(MAKE) -j4 --output-sync=target ci-bench ci-eco-bench ci-flow eco-bench-bad
+	$(MAKE) eco-coverage coverage-bad eco-patch-bad selftest

@@ -51,8 +51,7 @@ def read_info(path, root):
                 continue
             if line.startswith("SF:"):
                 name = line[3:]
-                if os.path.isabs(name):
-                    name = os.path.relpath(name, root)
+                name = os.path.relpath(os.path.abspath(name), root)
                 current = records.setdefault(os.path.normpath(name), {"lines": {}, "branches": {}})
                 continue
             if line == "end_of_record":
