@@ -8,7 +8,10 @@ through it in three readings (ordinary operation, then limits, errors and mode
 changes, then budgets) and one general reading, and reported faults R1 to R15,
 each with its failing case. A second review of the amended plan added C1 to C5.
 F1 and F2 were found later by our netlist simulations. E1 to E4 come from a
-review of the release 1.1 change (STATUS.ERROR_SEEN by a functional ECO). Every fix below is
+review of the release 1.1 change (STATUS.ERROR_SEEN by a functional ECO), and
+G1 to G5 from a review of release 1.1's form in the tree (release 1.0's files
+kept, the change as patches in ``eco/``, its own level ``gotland_lb_eco``),
+where that review numbers them F1 to F5. Every fix below is
 in the Gotland-LB plan and the Gotland-LB interface.
 
 The last column names the runs that cover each case:
@@ -147,7 +150,7 @@ Entries that needed a clock tree or routing name the run that measured them.
      - high
      - New flops hung on the nearest register leaf can land on a clock-gated leaf (read and write data groups are gated by the access enable). An errored last beat with no register access then gives the sticky flop no edge, and STATUS reads bit 1 as 0.
      - The patch hangs each new flop on the nearest core leaf that OCC A's output reaches through buffers and inverters alone.
-     - ``+test=registers`` (errored packet with the AHB idle, then a STATUS read) on the RTL, and in sign-off's gatesim on run r12's routed ECO netlist. Run r12 put both flops on ungated core leaves (``clknet_leaf_880`` and ``clknet_leaf_919`` of ``clk_core_regs``). equiv leaves one point of the unchanged hash unit undecided under its budget, which ABC's iprove proves (``make equiv-rest``; pending row ``gotland_lb:equiv``).
+     - ``+test=registers`` (errored packet with the AHB idle, then a STATUS read) on the RTL, and in sign-off's gatesim on run r12's routed ECO netlist. Run r12 put both flops on ungated core leaves (``clknet_leaf_880`` and ``clknet_leaf_919`` of ``clk_core_regs``). equiv leaves one point of the unchanged hash unit undecided under its budget, which ABC's iprove proves (``make equiv-rest``; pending row ``gotland_lb_eco:equiv``).
    * - E2
      - high
      - A whole-block ECO ``detailed_route`` redoes pin access everywhere and stopped in every earlier trial (DRT-1231 in r04 and r08).
@@ -163,3 +166,28 @@ Entries that needed a clock tree or routing name the run that measured them.
      - The repair passes move a leaf buffer and legalize resized base cells, either of which fails ``[frozen]`` placement.
      - Every base cell is locked through each legalization, repair swaps base cells only between flavours of one outline, and a leaf over the limit gets a copy of its buffer.
      - Runs r11 and r12: no base cell moved, no leaf copy needed (worst clock pin 58.8 ps at SS); in r12, 17 base cells swapped in flavour, which frozen counts as resized
+   * - G1
+     - high
+     - CI checked only release 1.0's level. A later test in the 1.0 bench can make the bench patch in ``eco/`` fail to apply, or apply with fuzz at a shifted place, and CI still passes without the ERROR_SEEN cases or the ECO's mutants.
+     - ``scripts/eco_tree.sh`` applies ``eco/*.patch`` with no fuzz and stops on a failed hunk. CI makes the copy first, then runs the ECO level's bench, mutants and coverage beside release 1.0's bench.
+     - ``make eco-patch-bad`` in CI (a bench patch one context line off stops the copy). ``.ci/run`` on a clone whose bench had one edited line in the patch's first hunk stopped at ``make eco-tree`` in 3 s with exit 2 (``eco/02_bench.patch does not apply with no fuzz``)
+   * - G2
+     - high
+     - A patched design file that still lists ``rtl/`` and ``tb/`` makes the ECO level's bench, coverage and mutants test release 1.0, and they pass.
+     - ``scripts/eco_design.py`` moves every path of the design file into the copy and fails on a path that is not there or still names the tree.
+     - ``make eco-bench-bad`` in CI: the copy without the RTL patch, run on ``+test=registers``, fails (``STATUS reads 00000000, the reference model gives ERROR_SEEN = 1``)
+   * - G3
+     - high
+     - runs/signoff.csv held release 1.1's figures under ``gotland_lb``, so release 1.0's record check fails, and the ECO level had no rows.
+     - runs/signoff.csv holds release 1.0's rows as r10 recorded them. ``make signoff`` records the ECO level once and never records release 1.0's level.
+     - The release run's ``--release`` runs of both levels, whose record checks compare with those rows
+   * - G4
+     - high
+     - Nothing held the in-place 1.0 build to 8fa44db, so an edit to a file that both release 1.0's repair and the ECO read would move the base and the ``[frozen]`` start together.
+     - The lock holds release 1.0's RTL, its database-building flow files, its constraints and ``signoff/gotland_lb.toml``. The ECO's scripts are files of their own.
+     - The lock check of both levels; the release run's rebuilt base against r10's router iterations, swaps and figures
+   * - G5
+     - medium
+     - Both levels built their views into ``build/views``, so the ECO's rebuilt check passed on whichever level ran last, and integration could get release 1.0's chain table.
+     - Release 1.1's views are built into ``build/views_eco``, which the ECO level's ``[[rebuilt]]`` names, and its chain table is committed and held with them.
+     - The ECO level's rebuilt check in the release run; the committed ``views/gotland_lb_scan_chains.txt`` with chain 5 at 1,230

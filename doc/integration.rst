@@ -32,20 +32,27 @@ for integration:
   new chain file and netlist.
 - The views to replace are the netlist, the GDS, the SPEF, the Liberty views
   and the chain file. The SDC files do not change. The LEF may stay.
-- The committed LEF and Liberty views are in ``views/``, where sign-off's
-  rebuilt check holds them to a fresh ``make views``.
+- The committed LEF, Liberty views and scan chain table are release 1.1's and
+  are in ``views/``, where the release 1.1 level's rebuilt check holds them to
+  a fresh ``make eco-views`` in ``build/views_eco``.
 
-Release 1.1 is not signed off (README, section Status): its release run r13,
-``make signoff`` from a clean checkout, ends SIGNOFF OPEN with equiv open on
-a tool row (runs/r13_release.rst), and its views there equal the committed
-ones. Every figure below is release 1.0's.
+The tree keeps both releases. ``rtl/``, the flow and the constraints are
+release 1.0's as released, and ``make`` builds its database in place, which
+``signoff/gotland_lb.toml`` judges. Release 1.1 is the patch set in ``eco/``,
+which make applies to a copy under ``build/eco/tree``, and the ECO stage on
+release 1.0's database (``make patch``), judged by
+``signoff/gotland_lb_eco.toml``. Release 1.0 is signed off. Release 1.1 is not,
+for one open equiv point that the command cannot decide (README, section
+Status). Every figure below is release 1.0's.
 
 Hand-off views
 ==============
 
-``make views`` writes the views into ``build/views`` from the final database,
-and ``make views-check`` reads them back. An ECO variant is handed off by
-pointing ``VIEWS_ODB``, ``VIEWS_SPEF`` and ``VIEWS_GDS`` at its results.
+``make views`` writes release 1.0's views into ``build/views`` from its
+handed-off database, and ``make views-check`` reads them back. ``make
+eco-views`` and ``make eco-views-check`` do the same for release 1.1 in
+``build/views_eco``, and ``make eco-views-commit`` copies its LEF, Liberty
+views and chain table into ``views/``.
 
 ===============================  ===================================================
 File                             Content

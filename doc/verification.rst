@@ -6,11 +6,22 @@ The block is verified by one self-checking testbench, ``tb/gotland_lb_tb.sv``,
 which drives every port and checks what comes out against the reference model
 in ``tb/lb_ref_pkg.sv``. The model computes the flow key and CRC-32C, follows
 the table and ``HASH_SEED`` writes, and keeps a scoreboard of packet content,
-order per output, credits, markers and the watermark. It also keeps the two
-``STATUS`` bits, and every ``STATUS`` read of every run is checked against it
-(section ERROR_SEEN). The runs are the
+order per output, credits, markers and the watermark. The runs are the
 ``bench`` plusargs in ``design.json``, and ``signoff`` uses the same runs for
 its bench, mutant and coverage checks.
+
+The tree holds release 1.0's testbench, which every later test that holds for
+release 1.0's design has joined. Release 1.1's additions are the patch
+``eco/02_bench.patch``: the model's two ``STATUS`` bits, against which every
+``STATUS`` read of every run is checked, and the directed ERROR_SEEN cases
+(section ERROR_SEEN). ``make eco-tree`` applies it, with the RTL and interface
+patches, to the copy in ``build/eco/tree``, whose design file names the copy's
+files only, so the level ``gotland_lb_eco`` runs its bench, coverage and
+mutants on release 1.1. ``make eco-bench-bad`` runs the copy's
+``+test=registers`` on release 1.0's RTL and requires the bench to fail; it
+fails with ``STATUS reads 00000000, the reference model gives ERROR_SEEN =
+1``. ``make eco-patch-bad`` requires the copy to stop on a bench patch whose
+context is one line off. CI runs both.
 
 Coverage
 ========
@@ -435,8 +446,11 @@ own expected values. Each was written from the Gotland-LB interface.
   expects ``STATUS`` at 0 after the shift and the resets.
 
 With these cases ``signoff run signoff/gotland_lb.toml --only
-lock,design,bench`` passes all eleven runs, which took 3.5 to 4.6 s together
-in our runs.
+lock,design,bench`` passed all eleven runs of release 1.1, which took 3.5 to
+4.6 s together in our runs. In the present tree the cases are in
+``eco/02_bench.patch``, and ``signoff run signoff/gotland_lb_eco.toml --only
+lock,design,bench`` on the copy passes all 18 runs (commit 7ba9fa2), as does
+release 1.0's bench without them on release 1.0's RTL.
 
 ECO logic checks
 ================
