@@ -118,7 +118,7 @@ slvt: place
 # The proof behind shift mode's hold exception to the scan flops' D inputs (constraints/shift.sdc):
 # with SE at 1, no SDFH cell of the kit lets D reach its state.
 scan-mux-proof:
-	python3 scripts/scan_mux_proof.py --out $(BUILD)/checks/scan_mux_proof \
+	python3 scripts/scan_mux_proof.py --out $(CHECKS)/scan_mux_proof \
 	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_{SS,TT,FF}_nldm_220123.lib
 
 # FINAL DESIGN
