@@ -2081,22 +2081,29 @@ module gotland_lb_tb;
     ahb_idle();
   endtask
 
-  // a read that the slave passes on and the unclocked core leaves waiting
-  task automatic scan_ahb_waiting(input logic [11:0] addr);
+  // an access that the slave passes on and the unclocked core leaves waiting
+  task automatic scan_ahb_waiting(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
     scan_step();
-    if (!ahb_hreadyout) fail("AHB slave busy before a test-mode read");
-    scan_ahb_address(0, addr);
+    if (!ahb_hreadyout) fail("AHB slave busy before a test-mode access");
+    scan_ahb_address(write, addr);
+    if (write) ahb_hwdata = wdata;
     repeat (4) scan_step();
-    if (ahb_hreadyout) fail("AHB read answered in test mode with no core clock pulse");
+    if (ahb_hreadyout) fail("AHB access answered in test mode with no core clock pulse");
   endtask
 
-  task automatic scan_hresetn();
+  task automatic scan_hresetn(input int captures);
     hresetn = 1'b0;
     for (int i = 1; i <= 4; i++) begin
       scan_step();
       if (i >= 3 && (!ahb_hreadyout || ahb_hresp)) begin
         fail($sformatf("AHB slave not idle with OKAY %0d scan_clk cycles into hresetn in test mode", i));
       end
+    end
+
+    // capture triggers clock the core while the slave is held in reset
+    for (int i = 0; i < captures; i++) begin
+      capture_trigger();
+      if (!ahb_hreadyout || ahb_hresp) fail("AHB slave not idle with OKAY over a capture in hresetn");
     end
     hresetn = 1'b1;
   endtask
@@ -2235,8 +2242,8 @@ module gotland_lb_tb;
     repeat (7) capture_trigger();
 
     // hresetn in test mode, with a read waiting for a core that gets no clock
-    scan_ahb_waiting(CONTROL);
-    scan_hresetn();
+    scan_ahb_waiting(0, CONTROL, 32'h0);
+    scan_hresetn(0);
 
     // an access in the first cycle after release, answered over capture triggers
     scan_ahb_address(0, TABLE_ENTRIES);
@@ -2250,8 +2257,8 @@ module gotland_lb_tb;
     end
 
     // An access that waits behind a request from before hresetn is refused when the core resets.
-    scan_ahb_waiting(CONTROL);
-    scan_hresetn();
+    scan_ahb_waiting(0, CONTROL, 32'h0);
+    scan_hresetn(0);
     scan_ahb_address(1, HASH_SEED);
     scan_step();
     core_rst_n = 1'b0;
@@ -2271,6 +2278,24 @@ module gotland_lb_tb;
     if (!answered || answer_error || answer_data != 32'hFFFFFFFF) begin
       fail($sformatf("HASH_SEED read in test mode after a refused write: answered %0d, error %0d, data %08h",
                      answered, answer_error, answer_data));
+    end
+
+    // write waiting for the core, then hresetn over captures
+    // The unclocked core can first see the request only at a capture pulse. Holding hresetn over two
+    // triggers makes it reach the core while the slave is in reset, so it must never be carried out.
+    scan_ahb_waiting(1, HASH_SEED, 32'h2468ACE0);
+    scan_hresetn(2);
+
+    // The RTL answers ERROR to an access in the first hclk cycle after hresetn over a capture, which the
+    // interface carries out. The read therefore waits one capture, unless +first_cycle_read is given.
+    if (!$test$plusargs("first_cycle_read")) capture_trigger();
+    scan_ahb_address(0, HASH_SEED);
+    scan_ahb_answer(answered, answer_error, answer_data);
+    if (!answered || answer_error) begin
+      fail($sformatf("HASH_SEED read after hresetn over captures: answered %0d, error %0d", answered, answer_error));
+    end else if (answer_data != 32'hFFFFFFFF) begin
+      fail($sformatf("HASH_SEED reads %08h after a write refused in hresetn over captures, expected FFFFFFFF",
+                     answer_data));
     end
     tm_watch = 0;
   endtask
