@@ -346,12 +346,69 @@ errors:
 
    ERROR at 33141.838 ns: out0: marker W 4294968818 is above the timestamp 4294968814 of a packet still in flight
 
-The run now takes 37 us of simulated time, 0.4 s. We have not yet rerun the
-whole bench, the seed 2 mutants, the other seeds or the coverage with this
-test.
+The run now takes 37 us of simulated time, 0.4 s.
 
-The other five change no port in a case that the interface defines, or are
-not caught yet:
+Mutant 93 lets the core see the slave's reset one core cycle later. In
+function mode a request cannot reach the core in that cycle, because masters
+drive IDLE during ``hresetn`` and the reset stays high for five hclk cycles. In
+test mode it can, and ``+test=test_mode`` now ends with that case:
+
+- A write of 0x2468ACE0 to ``HASH_SEED`` is passed to the core, which gets no
+  clock pulse, so the write waits.
+- ``hresetn`` is held low over two capture triggers, and the slave must stay
+  idle with OKAY. The core can first see the request only at a capture pulse,
+  while the slave is in reset, so it must refuse the write and never carry it
+  out (section Resets, AHB requests and the core).
+- After the release and one more capture trigger, a read of ``HASH_SEED`` must
+  be answered OKAY with 0xFFFFFFFF, the value of the read just before.
+
+The mutant carried the write out with one trigger as well. We hold the reset
+over two because after one, two core pulses, the request may still be in the
+core's synchronizer, and the interface then allows it to be carried out once.
+
+The unchanged RTL passes. ``signoff run signoff/gotland_lb.toml --only bench
+-j 4 --out build/signoff/bench`` passed 18 of 18 items (the twelve runs, the
+design's instance, the four clocks and the reset) in 183 s. ``make eco-tree``
+followed by ``signoff run signoff/gotland_lb_eco.toml --only lock,design,bench
+-j 4 --out build/signoff/eco-bench`` passed design (14 of 14) and bench (18 of
+18, 276 s). Its lock check was N/A, because the work tree it ran in has no
+``../shared/lock`` beside it, so the lock was not compared.
+
+For the mutant we took the mutated design that ``signoff run
+signoff/gotland_lb_eco.toml --only mutants --seed 2 -j 3 --out
+build/signoff/mut2_before`` wrote before the change (``mutated.v``,
+``nets.v``, ``rtl17.sv`` and ``models.sv`` of its ``mutants`` folder, with the
+RTL of release 1.1's copy), built it with the new bench by the command's own
+Verilator and make lines, and ran ``+test=test_mode``. With
+``+signoff_mutant=93`` it fails:
+
+.. code-block:: text
+
+   ERROR at 5296.050 ns: HASH_SEED reads 2468ace0 after a write refused in hresetn over captures, expected FFFFFFFF
+
+With no mutant on (``+signoff_mutant=150``) it passes.
+
+The read waits one capture trigger after the release because the interface
+and the RTL disagree about the first hclk cycle. The first-transfer table of
+section Resets carries out an access in that cycle after ``hresetn``. In test
+mode, once ``hresetn`` has been low over a capture trigger, the RTL answers it
+ERROR. The core's view of the slave's reset moves on only at capture pulses,
+so it still sees the slave in reset. In a scratch copy of the run on the same
+mutated design with no mutant on, a read in the first cycle got ERROR after
+one to four triggers with no access waiting, and after two and three triggers
+with the write waiting. A read one trigger later was carried out each time.
+``+first_cycle_read`` makes the run read in the first cycle, and on release
+1.0's RTL it fails:
+
+.. code-block:: text
+
+   ERROR at 5206.050 ns: HASH_SEED read after hresetn over captures: answered 1, error 1
+
+This miss stays open. It is not one of the runs of ``design.json``, so no
+sign-off check makes it, and it needs either a change of the interface's rule
+for test mode or an RTL change in a later release.
+
+The other four change no port in a case that the interface defines:
 
 - 22 clears bit 58 of the newest written timestamp, which W takes when nothing
   is in flight. Every packet is the oldest in flight for at least one cycle
@@ -370,12 +427,33 @@ not caught yet:
   acknowledges. The core writes nothing until it sees the acknowledge, so each
   repeat loads the same write pointer, and no marker can arrive in those
   cycles because the core takes markers only while writing is open.
-- 93 lets the core see the slave's reset one core cycle later. In function
-  mode a request cannot reach the core in that cycle, because masters drive
-  IDLE during ``hresetn`` and the reset stays high for five hclk cycles. In test
-  mode it can: a write waiting for the core, then ``hresetn`` low over two or
-  more capture triggers, is refused by the design and carried out by the
-  mutant, which section Resets forbids. That case is not in the bench yet.
+
+Reruns on release 1.1
+---------------------
+
+We reran the mutants on release 1.1's level, ``gotland_lb_eco``, with the
+bench of commit c7caeab (the ``markers`` case and the case above), after
+``make eco-tree``. Each line is ``signoff run signoff/gotland_lb_eco.toml
+--only mutants -j 3`` with the seed shown and an ``--out`` folder of its own.
+The first line ran on the bench of commit 7ba9fa2, before the case above.
+The bars are 26 of 30 over all modules and 14 of 20 in control logic.
+
+===========================  ==========  ==========  ==========================  ======
+Seed, bench                  All         Control     Survivors                   Time
+===========================  ==========  ==========  ==========================  ======
+2, before the case above     29 of 30    16 of 20    22, 92, 93, 105, 107        518 s
+2                            29 of 30    17 of 20    22, 92, 105, 107            520 s
+default                      28 of 30    19 of 20    5, 12, 92                   427 s
+1                            26 of 30    17 of 20    0, 7, 15, 26, 98, 106, 107  560 s
+3                            29 of 30    19 of 20    12, 92                      421 s
+===========================  ==========  ==========  ==========================  ======
+
+Every seed meets both bars. The command proved one more mutant equivalent for
+seed 1 (all modules) and one for seed 3 (control), and replaced each. The
+survivors of the default seed and of seeds 1 and 3 match the ones read in the
+sections above by place and change, so none of them is new.
+
+We have not rerun the coverage or the netlist runs with the new case.
 
 ERROR_SEEN
 ==========
