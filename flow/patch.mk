@@ -36,8 +36,10 @@ ECO_SYNTH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	FLOW_VARIANT=eco_synth
 
+# In order (-j1), because the flow's synthesis rule names two outputs without grouping them, and
+# under a parallel make it runs twice at once.
 eco-synth: $(ECO_TREE_STAMP)
-	$(ECO_SYNTH_ORFS) synth
+	$(ECO_SYNTH_ORFS) -j1 synth
 
 # FUNCTIONAL ECO
 # The new RTL's synthesis gives the changed registers' cones, which are copied into the base with
@@ -55,8 +57,10 @@ PATCH_TIMING  = $(PATCH_REPORTS)/eco_timing.rpt
 PATCH_SYNTH   = $(ECO_SYNTH_RESULTS)/1_synth.odb
 PATCH_TCL     = flow/patch.tcl flow/patch_procs.tcl flow/patch_logic.tcl
 
+# The stage runs its steps in order (-j1), also under a parallel make signoff, because the
+# patch's lists of cells and nets and its chain table are written by its first step.
 patch: base eco-synth
-	$(MAKE) --no-print-directory $(PATCH_TIMING) $(PATCH_PATHS)
+	$(MAKE) -j1 --no-print-directory $(PATCH_TIMING) $(PATCH_PATHS)
 
 $(PATCH_OBJECTS)/patched.odb: $(BASE_ODB) $(PATCH_SYNTH) $(PATCH_TCL)
 	mkdir -p $(PATCH_OBJECTS) $(PATCH_REPORTS) $(PATCH_RESULTS)
@@ -64,6 +68,8 @@ $(PATCH_OBJECTS)/patched.odb: $(BASE_ODB) $(PATCH_SYNTH) $(PATCH_TCL)
 	  PATCH_CHAINS_IN=$(BASE_CHAINS) PATCH_CHAINS_OUT=$(PATCH_RESULTS)/scan_chains.txt \
 	  PATCH_NETS=$(PATCH_NETS) PATCH_CELLS=$(PATCH_CELLS) PATCH_REPORT=$(PATCH_REPORT) \
 	  PATCH_OUTPUT=$@ $(PATCH_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/patch.tcl RUN_LOG_NAME_STEM=patch
+
+$(PATCH_CELLS) $(PATCH_NETS) $(PATCH_RESULTS)/scan_chains.txt: $(PATCH_OBJECTS)/patched.odb ;
 
 # The check of the next states must refuse a term whose base net has the wrong polarity.
 PATCH_BAD = $(CURDIR)/build/patch_bad
