@@ -237,13 +237,13 @@ signoff-base-views: base
 signoff-eco-checks: patch
 	$(MAKE) final-checks LEVEL=eco
 
-signoff-eco-views: patch
-	$(MAKE) eco-views-check
+# The ECO's views are a prerequisite of both steps, so that one make builds them once.
+signoff-eco-views: eco-views
+	$(MAKE) views-check views-bad $(ECO_VIEWS)
 
 # The views are built first, because the ECO level's rebuilt check compares the committed ones
 # with them. --record renews the ECO level's rows of runs/signoff.csv, which --release then holds.
-signoff-eco-run: patch
-	$(MAKE) eco-views
+signoff-eco-run: eco-views
 	$(SIGNOFF) run $(ECO_CONFIG) -j 8 --record --out $(BUILD)/signoff/gotland_lb_eco
 	$(MAKE) equiv-rest
 	$(SIGNOFF) run $(ECO_CONFIG) --release -j 8 --out $(BUILD)/signoff/gotland_lb_eco_release
