@@ -83,5 +83,7 @@ views-bad: views
 VIEWS_COMMITTED := views
 
 views-commit: $(VIEWS)/gotland_lb.lef $(VIEWS_LIBS) $(VIEWS)/gotland_lb_scan_chains.txt
+	@case "$(VIEWS)" in */build/views_eco) ;; \
+	  *) echo "views-commit: views/ holds release 1.1's views, so use make eco-views-commit"; exit 1 ;; esac
 	mkdir -p $(VIEWS_COMMITTED)
 	cp $(VIEWS)/gotland_lb.lef $(VIEWS_LIBS) $(VIEWS)/gotland_lb_scan_chains.txt $(VIEWS_COMMITTED)/

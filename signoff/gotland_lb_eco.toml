@@ -160,7 +160,7 @@ to = ["g_queue[*].u_queue.side_pick"]
 reason = "sideband words of the queue FIFO, read only below the synchronized Gray write pointer"
 
 # HAND-OFF VIEWS
-# Integration holds the committed abstract and Liberty views of release 1.1, so each must be the
+# Integration holds the committed abstract, Liberty views and chain table of release 1.1, so each must be the
 # one that make signoff has just built from this level's database into its own folder,
 # build/views_eco (make views-commit copies them). Release 1.0's views are built into build/views.
 [[rebuilt]]
@@ -171,3 +171,8 @@ built = "build/views_eco/gotland_lb.lef"
 committed = "views/gotland_lb_*.lib"
 built = "build/views_eco/gotland_lb_*.lib"
 
+
+# The scan chain table, in which chain 5 holds the two new flops
+[[rebuilt]]
+committed = "views/gotland_lb_scan_chains.txt"
+built = "build/views_eco/gotland_lb_scan_chains.txt"
