@@ -464,7 +464,10 @@ seed 1 (all modules) and one for seed 3 (control), and replaced each. The
 survivors of the default seed and of seeds 1 and 3 match the ones read in the
 sections above by place and change, so none of them is new.
 
-We have not rerun the coverage or the netlist runs with the new case.
+``make eco-coverage`` with the new case, in the CI run of commit 3232bbb,
+counted 100% of the copy's lines (955 of 955) and branches (408 of 408). The
+netlist runs (sign-off's gatesim) have not been run with it: release run r14
+ran the bench of commit e9384f4, before the case.
 
 ERROR_SEEN
 ==========
