@@ -3,7 +3,7 @@ Flow runs
 =========
 
 Each run was made with the flow's Makefile at the commit named, r01 and r02 on four threads and
-r03 to r06 on eight and r07 to r13 on twelve, from a clean build folder or, where the record says so, from the
+r03 to r06 on eight and r07 to r14 on twelve, from a clean build folder or, where the record says so, from the
 synthesis of r01. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty.
 Before the clock tree the clocks are ideal and the parasitics are placement estimates.
 
@@ -24,6 +24,7 @@ r10    8fa44db  signoff       +25.1 ps SS   +25.1 ps SS    0.0 ps    +0.9 ps    
 r11    b7b0d23  ECO, stopped  +51.1 ps WC   +51.7 ps WC    n/a       +1.2 ps    n/a         2 short  release 1.1 ECO on the rebuilt 1.0 base; 34 cells added, 10 removed
 r12    f242d5f  signoff OPEN  +51.7 ps SS   +51.7 ps SS    0.0 ps    +0.9 ps    n/a         0        release 1.1 ECO; 11 cells added, 0 removed; equiv open (tool)
 r13    427863b  signoff OPEN  +51.7 ps SS   +51.7 ps SS    0.0 ps    +0.9 ps    0           0        release 1.1 release run; equal to r12; --release FAIL on equiv
+r14    e9384f4  signoff       +25.1 ps SS   +25.1 ps SS    0.0 ps    +0.9 ps    0           0        1.0 in place: PASS, equal to r10; 1.1.1: equal to r13, OPEN, --release FAIL on equiv
 =====  =======  ============  ============  =============  ========  =========  ==========  ======  =====================================
 
 WNS and hold in the flow columns are the flow's own repair figures over both corners at once
@@ -66,9 +67,15 @@ of the patch, repair and held routing equals r12's. Its WNS and hold columns are
 the ECO database: SIGNOFF OPEN with equiv open on its tool row, every own check passing, and
 ``signoff run --release`` SIGNOFF FAIL on the same equiv row.
 
+r14 is the release run of the two-level tree, ``make signoff`` from a clean checkout of the commit
+named (runs/r14_release.rst). Release 1.0, built in place, equals r10 and gives SIGNOFF PASS with
+and without ``--release``. Release 1.1.1's ECO database equals r13's; its half of the run went on
+at two later commits after two Makefile stops, as the record says. The WNS and hold columns are
+release 1.0's sign-off figures; release 1.1.1's equal r13's.
+
 Records: r01_placement.rst, r02_cts_attempt.rst, r03_upright_queues.rst, r04_routed.rst,
 r05_tree_trials.rst (the tree alone on r04's placement), r05_r06_closure.rst, eco_r04_trial.rst
 (the ECO stage on r04's database), r06_eco.rst (the ECO passes and a tree trial on r06),
 r07_release.rst, r08_closure.rst, r09_closure.rst, r10_release.rst, r11_patch.rst (the release 1.1
 ECO on the rebuilt 1.0 base), r12_patch.rst (the release 1.1 ECO by term insertion, to sign-off), r13_release.rst (release
-1.1's release run).
+1.1's release run), r14_release.rst (release 1.0 and 1.1.1).
