@@ -20,23 +20,24 @@ build folder:
   and stopped (``No rule to make target ... patch_cells.txt``). With -k the
   patch and the three repair passes still ran (19:43 to 19:52). Commit 4148f7a
   runs the stage with -j1 and names the three lists as outputs of the first
-  step. The clone was moved on to 4148f7a at 19:56 (only ``flow/patch.mk``
+  step. The clone was moved on to 4148f7a at about 19:56 (only ``flow/patch.mk``
   changed), and ``make -k -j3 signoff-eco-run signoff-eco-checks
   signoff-eco-views`` continued from the held routing, with every earlier
   stage up to date.
 - In that make, two sub-makes built the ECO's views into ``build/views_eco``
   at the same time, and one stopped on the other's scratch files. We stopped
-  that make at 20:32, before any ECO sign-off run had started. Commit 684fd58
+  that make at about 20:30, before any ECO sign-off run had started. Commit 684fd58
   makes the views a prerequisite of both ECO steps, so one make builds them
   once. The clone was moved on to 684fd58, ``build/views_eco`` and
   ``build/checks_eco`` were removed, and the same three steps ran again from
-  20:33.
+  20:34.
 
 Neither fix touches a script or setting that a stage of either database
 reads. No stage of either handed-off database ran twice. The second make
 merged the GDS of release 1.0's routed database before its repair again (the
-flow's ``6_1_merge``, 15 s), which neither level nor the views read. The copy's synthesis ran its
-two-output Yosys rule twice at once in the first make (fixed in 4148f7a too).
+flow's ``6_1_merge``, 15 s), which neither level nor the views read. The
+copy's synthesis ran its two-output Yosys rule twice at once in the first make
+(fixed in 4148f7a too).
 Its netlist equals the one of a run in order, but for the source paths in its
 attributes.
 
@@ -164,7 +165,7 @@ Patch and repair               19:52   11 cells added, 0 removed, 0 moved; 16 se
                                        func, 1 in capture
 Held routing                   20:12   37 nets routed in 5 rounds, 82,978 held unchanged
 Fill, extraction, GDS, paths   20:25   section Against r13
-ECO views                      20:44   built again after the stop at 20:32
+ECO views                      20:44   built again after the stop at about 20:30
 ECO sign-off                   22:00   section Release 1.1.1
 =============================  ======  ==========================================================
 
