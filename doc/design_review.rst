@@ -180,14 +180,14 @@ Entries that needed a clock tree or routing name the run that measured them.
      - high
      - runs/signoff.csv held release 1.1's figures under ``gotland_lb``, so release 1.0's record check fails, and the ECO level had no rows.
      - runs/signoff.csv holds release 1.0's rows as r10 recorded them. ``make signoff`` records the ECO level once and never records release 1.0's level.
-     - Run r14: release 1.0's runs with and without ``--release`` passed record 20 of 20 against r10's rows, ``--record`` of the ECO level wrote its 18 rows beside them, and its ``--release`` run then compared them (runs/r14_release.rst)
+     - Run r14: release 1.0's runs with and without ``--release`` passed record 20 of 20 against r10's rows, ``--record`` of the ECO level wrote its 18 rows beside them, and its ``--release`` run then compared them (runs/r14_release.rst); run r15 did the same, and its ``--record`` left runs/signoff.csv byte for byte as committed (runs/r15_release.rst)
    * - G4
      - high
      - Nothing held the in-place 1.0 build to 8fa44db, so an edit to a file that both release 1.0's repair and the ECO read would move the base and the ``[frozen]`` start together.
      - The lock holds release 1.0's RTL, its database-building flow files, its constraints and ``signoff/gotland_lb.toml``. The ECO's scripts are files of their own.
-     - Run r14: the lock check passed on both levels (53 locked files), and the in-place base equals r10's router violations by iteration (21,720 / 2,649 / 1,608 / 43 / 2 / 2 / 0), its 94 flavour swaps and every sign-off figure but the workload's power
+     - Run r14: the lock check passed on both levels (53 locked files), and the in-place base equals r10's router violations by iteration (21,720 / 2,649 / 1,608 / 43 / 2 / 2 / 0), its 94 flavour swaps and every sign-off figure but the workload's power; run r15, one ``make signoff`` from a clean checkout, gave the same
    * - G5
      - medium
      - Both levels built their views into ``build/views``, so the ECO's rebuilt check passed on whichever level ran last, and integration could get release 1.0's chain table.
      - Release 1.1's views are built into ``build/views_eco``, which the ECO level's ``[[rebuilt]]`` names, and its chain table is committed and held with them.
-     - Run r14: the ECO level's rebuilt check passed 10 of 10 against ``build/views_eco``; the committed ``views/gotland_lb_scan_chains.txt`` (chain 5 at 1,230) is held by an 11th entry, which passed against r14's build
+     - Run r14: the ECO level's rebuilt check passed 10 of 10 against ``build/views_eco``; the committed ``views/gotland_lb_scan_chains.txt`` (chain 5 at 1,230) is held by an 11th entry, which passed against r14's build; run r15's rebuilt check passed 11 of 11, and ``cmp`` found its ``build/views_eco`` equal to ``views/``

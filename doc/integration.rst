@@ -54,7 +54,7 @@ eco-views`` and ``make eco-views-check`` do the same for release 1.1 in
 ``build/views_eco``, and ``make eco-views-commit`` copies its LEF, Liberty
 views and chain table into ``views/``. The files in ``views/`` are generated
 that way and are not edited by hand. The committed ones are run r14's, which
-equal r13's byte for byte.
+equal r13's and r15's byte for byte.
 
 ===============================  ===================================================
 File                             Content

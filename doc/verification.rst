@@ -466,8 +466,10 @@ sections above by place and change, so none of them is new.
 
 ``make eco-coverage`` with the new case, in the CI run of commit 3232bbb,
 counted 100% of the copy's lines (955 of 955) and branches (408 of 408). The
-netlist runs (sign-off's gatesim) have not been run with it: release run r14
-ran the bench of commit e9384f4, before the case.
+netlist runs (sign-off's gatesim) ran it in release run r15 (commit ba2fc1f),
+on the synthesized and the routed netlists of both levels, and it passed in
+each (24 of 24 in every gatesim run). Release run r14 ran the bench of commit
+e9384f4, before the case.
 
 ERROR_SEEN
 ==========

@@ -3,7 +3,7 @@ Flow runs
 =========
 
 Each run was made with the flow's Makefile at the commit named, r01 and r02 on four threads and
-r03 to r06 on eight and r07 to r14 on twelve, from a clean build folder or, where the record says so, from the
+r03 to r06 on eight and r07 to r15 on twelve, from a clean build folder or, where the record says so, from the
 synthesis of r01. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty.
 Before the clock tree the clocks are ideal and the parasitics are placement estimates.
 
@@ -25,6 +25,7 @@ r11    b7b0d23  ECO, stopped  +51.1 ps WC   +51.7 ps WC    n/a       +1.2 ps    
 r12    f242d5f  signoff OPEN  +51.7 ps SS   +51.7 ps SS    0.0 ps    +0.9 ps    n/a         0        release 1.1 ECO; 11 cells added, 0 removed; equiv open (tool)
 r13    427863b  signoff OPEN  +51.7 ps SS   +51.7 ps SS    0.0 ps    +0.9 ps    0           0        release 1.1 release run; equal to r12; --release FAIL on equiv
 r14    e9384f4  signoff       +25.1 ps SS   +25.1 ps SS    0.0 ps    +0.9 ps    0           0        1.0 in place: PASS, equal to r10; 1.1.1: equal to r13, OPEN, --release FAIL on equiv
+r15    ba2fc1f  signoff       +25.1 ps SS   +25.1 ps SS    0.0 ps    +0.9 ps    0           0        one make signoff; 1.0 PASS, equal to r10; 1.1.1 equal to r14, OPEN on equiv
 =====  =======  ============  ============  =============  ========  =========  ==========  ======  =====================================
 
 WNS and hold in the flow columns are the flow's own repair figures over both corners at once
@@ -73,9 +74,15 @@ and without ``--release``. Release 1.1.1's ECO database equals r13's; its half o
 at two later commits after two Makefile stops, as the record says. The WNS and hold columns are
 release 1.0's sign-off figures; release 1.1.1's equal r13's.
 
+r15 is the release run of the two-level tree in one ``make signoff`` from a clean checkout of the
+commit named, with no stop (runs/r15_release.rst). Release 1.0 equals r10 and r14 and gives
+SIGNOFF PASS with and without ``--release``; release 1.1.1's ECO database equals r14's, its
+level is SIGNOFF OPEN on the equiv tool row alone, and make ends with status 2 on that row's
+``--release`` failure. The WNS and hold columns are release 1.0's sign-off figures.
+
 Records: r01_placement.rst, r02_cts_attempt.rst, r03_upright_queues.rst, r04_routed.rst,
 r05_tree_trials.rst (the tree alone on r04's placement), r05_r06_closure.rst, eco_r04_trial.rst
 (the ECO stage on r04's database), r06_eco.rst (the ECO passes and a tree trial on r06),
 r07_release.rst, r08_closure.rst, r09_closure.rst, r10_release.rst, r11_patch.rst (the release 1.1
 ECO on the rebuilt 1.0 base), r12_patch.rst (the release 1.1 ECO by term insertion, to sign-off), r13_release.rst (release
-1.1's release run), r14_release.rst (release 1.0 and 1.1.1).
+1.1's release run), r14_release.rst (release 1.0 and 1.1.1), r15_release.rst (both, in one make signoff).

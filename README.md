@@ -9,35 +9,33 @@ block in two register stages. The block is one flat level, `gotland_lb`, in ASAP
 `fakeregfile_128x64` macros, built with OpenROAD-flow-scripts and our own Tcl hooks, to be signed off
 in the modes `func`, `shift` and `capture`.
 
-![Release 1.1.1, run r14: placement coloured by unit, the ECO cells ringed in red](runs/r14_patch_units_small.png)
+![Release 1.1.1, run r14: placement coloured by unit, the ECO cells ringed in red; run r15's database gives this picture pixel for pixel](runs/r14_patch_units_small.png)
 
 ## Status
 
-**Release 1.0 is signed off.** Run r14, `make signoff` from a clean checkout of commit e9384f4
-with the locked limits beside it, built release 1.0's database in place from this tree, equal to
-its release run r10 (router violations by iteration, ECO swaps and every sign-off figure but the
-power on the grown workload), and both `signoff run signoff/gotland_lb.toml` and `signoff run
---release` on it ended **SIGNOFF PASS** (29 checks in func, shift and capture at SS, TT and FF),
-with every own check passing.
+**Release 1.0 is signed off.** Run r15, one uninterrupted `make signoff` from a clean checkout of
+commit ba2fc1f with the locked limits beside it (3 h 45 min on twelve threads), built release
+1.0's database in place from this tree, equal to its release run r10 and to r14 (router violations
+by iteration, ECO swaps and every sign-off figure but the power on the grown workload), and both
+`signoff run signoff/gotland_lb.toml` and `signoff run --release` on it ended **SIGNOFF PASS**
+(29 checks in func, shift and capture at SS, TT and FF), with every own check passing.
 
 **Release 1.1.1 is not signed off, for the equiv tool row alone.** It is release 1.1's layout
 (`STATUS.ERROR_SEEN`, bit 1, by a functional ECO on release 1.0's database) in the specification's
-ECO form. In r14 its patch, repair and held routing gave r13's cells, places, swaps and routed nets,
-and its views equal the committed ones byte for byte. `signoff run signoff/gotland_lb_eco.toml
---record` on it ended **SIGNOFF OPEN**: 29 checks pass in func, shift and capture at SS, TT and FF
-(frozen, goals, rebuilt, gatesim, slack, clocks, drc, lvs and the rest), and equiv is open on its
-pending row, whose reason starts with 'tool:', because the command's fixed SAT budget leaves one
-unchanged hash register undecided. ABC's iprove proves that point (`make equiv-rest`). Every own
+ECO form. In r15 its patch, repair and held routing gave r13's and r14's cells, swaps and routed
+nets, its layout picture equals r14's pixel for pixel, and its views equal the committed ones byte
+for byte. `signoff run signoff/gotland_lb_eco.toml --record` on it ended **SIGNOFF OPEN**: 29
+checks pass in func, shift and capture at SS, TT and FF (frozen, goals, rebuilt, gatesim, slack,
+clocks, drc, lvs and the rest), and equiv is open on its pending row, whose reason starts with
+'tool:', because the command's fixed SAT budget leaves one unchanged hash register undecided. ABC's iprove proves that point (`make equiv-rest`). Every own
 check passes on it. `signoff run --release` on the same database: **SIGNOFF FAIL** on that equiv row
 alone (30 passed, record 20 of 20 against the rows that the run had just written), so `make signoff`
 ends with make's exit status 2.
 
 Release 1.0 was first released at 8fa44db (run r10); release 1.1 was first laid out in run r13
 at 427863b, with the base rebuilt from an archive and the change in `rtl/`. The figures below are
-r14's unless a row says otherwise. Commits after e9384f4 change no source, script or setting that a
-database or a view is built from: they fix the Makefile's parallel steps (4148f7a, 684fd58, on which r14's ECO half
-ran), add the `test_mode` case for a mutant survivor, commit the chain table and update the
-documents.
+r15's at ba2fc1f unless a row says otherwise. Commits after ba2fc1f change only the documents and
+the run records.
 
 ## Two levels in one tree
 
@@ -61,7 +59,7 @@ that database, and release 1.1.1 is the same layout in this form:
 
 Held nets follow one rule: a held net whose wires cross a new cell's pins or metal, or that the
 rule check names after a routing round, is released, routed with the changed nets and listed as
-a base edit. In r14, as in r13, eleven held nets were released:
+a base edit. In r13, r14 and r15 the same eleven held nets were released:
 `_002164_`, `_009884_`, `_018077_`, `_044480_`, `_044525_`, `_020489_` and `_046835_` (their
 wires crossed the new flops' M2), and `_001550_`, `net9198`, `net8729` and `_018081_` (named by
 markers after rounds 2 and 4). 37 nets were routed in all, and 82,978 kept their wiring.
@@ -70,7 +68,7 @@ markers after rounds 2 and 4). 37 nets were routed in all, and 82,978 kept their
 
 Release 1.0 is `signoff/gotland_lb.toml` on the tree's own database; release 1.1.1 is
 `signoff/gotland_lb_eco.toml` on the ECO's database and the patched copy. Both columns are run
-r14 (runs/r14_release.rst) unless marked.
+r15 (runs/r15_release.rst, commit ba2fc1f) unless marked.
 
 | Target | Limit | Release 1.0 | Release 1.1.1 | Measured by |
 |---|---|---|---|---|
@@ -102,7 +100,7 @@ r14 (runs/r14_release.rst) unless marked.
 | No control output unknown after reset | four-state | 45 of 45 | 45 of 45 | scripts/four_state.sh on the routed netlist |
 | Gray pointer bit-to-bit spread | <= one egress period | 219.9 ps | 219.9 ps | scripts/gray_spread.tcl, SPEF |
 | Views read back | every item | 81 of 81 | 81 of 81; views equal the committed ones byte for byte | make views-check, make eco-views-check |
-| Ordering rules, Murphi | no error | 7 checked runs pass; every broken variant caught | the same RTL | make model (earlier run, not in r14) |
+| Ordering rules, Murphi | no error | 7 checked runs pass; every broken variant caught | the same RTL | make model (earlier run, not in r15) |
 
 Figures that rest on a macro path use the macro's typical-only view with a 10% derate and are
 estimates. Sign-off figures are per mode and corner with extracted parasitics; the own checks
@@ -112,25 +110,27 @@ time with the flow's SPEF of the same database.
 
 Closed, each by the run named:
 
-- in r14, release 1.0 built in place from this tree, equal to r10, with `signoff run` and
-  `signoff run --release` SIGNOFF PASS and every own check passing (scan shift through all 16
+- in r15, one `make signoff` from a clean checkout with no stop: release 1.0 built in place
+  from this tree, equal to r10 and r14, with `signoff run` and `signoff run --release` SIGNOFF PASS and every own check passing (scan shift through all 16
   chains, four-state after reset and the OCC simulation on the synthesized and routed netlists,
   SLVT share, insertion and skew per domain, mode and corner, Gray pointer spread, the floorplan
   check, the scan-flop hold exception's proof, the views' read-back);
-- in r14, the power inference of r13: on release 1.0's own layout the present bench gives 131.7 mW, as
-  r13 gave on the ECO's, so the rise from r10's 129.8 mW is the workload run's;
+- in r14 and r15, the power inference of r13: on release 1.0's own layout the present bench
+  gives 131.7 mW, as r13 gave on the ECO's, so the rise from r10's 129.8 mW is the workload run's;
 - release 1.1 in the specification's ECO form: the change as patches in `eco/`, applied with no
   fuzz to a copy whose design file names the copy only, its own level with `[frozen]`, goals and
   views in a folder of its own, and CI that runs both levels (CI passed at 3232bbb; a stale
   patch stops it at `make eco-tree`, and the ECO bench fails on release 1.0's RTL);
-- in r14, release 1.1.1's patch, repair and held routing equal to r13's, its views equal to the
-  committed ones, and every own check passing on it (scan shift through all 16 chains with chain
-  5 at 1,230, four-state and OCC on both netlists, SLVT share, insertion and skew, Gray spread,
+- in r15, release 1.1.1's patch, repair and held routing equal to r13's and r14's, its views
+  equal to the committed ones, and every own check passing on it (scan shift through all 16 chains
+  with chain 5 at 1,230, four-state and OCC on both netlists, SLVT share, insertion and skew, Gray spread,
   the floorplan check, `make patch-bad`, the scan-mux proof and the views' read-back);
-- in r14, the held nets, released by the rule above and listed;
+- in r14 and r15, the held nets, released by the rule above and listed;
 - seed 2's mutant 93, now caught by a `+test=test_mode` case (a write waiting for the core, then
   `hresetn` over two capture triggers), and seeds 1 to 3 and the default draw rerun on release
-  1.1.1's level at c7caeab with every bar met (doc/verification.rst, section Seed 2).
+  1.1.1's level at c7caeab with every bar met (doc/verification.rst, section Seed 2); in r15
+  sign-off's gatesim ran that case on the synthesized and routed netlists of both levels, and it
+  passed.
 
 Open:
 
@@ -140,19 +140,12 @@ Open:
   proves the check's own miter of that point UNSATISFIABLE (`make equiv-rest`, run after the
   level's sign-off run in `make signoff`). The row `gotland_lb_eco:equiv` in signoff/pending
   stays, with a reason that starts with 'tool:', and `signoff run --release` of the level fails
-  on it. The command is still version 1.6d, and r14 tried the row again with the same result.
-- r14 is not one uninterrupted `make signoff`: its ECO half stopped twice on faults of our
-  Makefile under parallel steps and went on at 4148f7a and 684fd58 in the same build folder. No
-  stage of either handed-off database ran twice (the flow only merged release 1.0's pre-repair
-  GDS again, which nothing reads), and the ECO's figures and views equal r13's. A release run
-  that goes through in one `make signoff` has not been made since those fixes.
+  on it. The command is still version 1.6d, and r15 tried the row again with the same result.
 - In test mode, an AHB access in the first hclk cycle after `hresetn` has been low over a capture
   trigger gets ERROR on the RTL of both releases, while the interface's first-transfer table
   carries it out. The table may not be meant for test mode, but the interface does not say so.
   The stricter reading is kept as `+test=test_mode +first_cycle_read`, which fails and is not one
   of the bench's runs (doc/verification.rst, section Seed 2).
-- Sign-off's netlist runs have not been made with the `test_mode` case for mutant 93, which came
-  after r14's commit.
 - What moved the egress reset path from +53.5 ps (r08) to +25.1 ps (r09) was not found, since
   r08's database was not rebuilt.
 - Every figure through a register file rests on its typical-only view with a 10% derate, so
@@ -188,10 +181,11 @@ Debian package `rumur`.
 after another. Make builds a stage again only when its inputs are newer, and the copy under
 `build/eco/tree` is synced by content, so an unchanged patch set does not redo the ECO.
 
-Figures marked r14 come from run r14 (runs/r14_release.rst): `make signoff` from a clean
-checkout of commit e9384f4 with an empty build folder, whose ECO half ran on at 4148f7a and
-684fd58 after two Makefile stops, as that record says. Release 1.0's first release run is r10 at
+Unmarked figures come from run r15 (runs/r15_release.rst): one `make signoff` from a clean
+checkout of commit ba2fc1f with an empty build folder, which ended with make's status 2 on the
+ECO level's `--release` run alone. The layout picture is r14's (runs/r14_release.rst, commit
+e9384f4), and r15's database gives it again pixel for pixel. Release 1.0's first release run is r10 at
 8fa44db (runs/r10_release.rst), and release 1.1's first is r13 at 427863b
 (runs/r13_release.rst). Coverage of the copy is `make eco-coverage` at 5ccce3f; the mutant seeds
 are `signoff run signoff/gotland_lb_eco.toml --only mutants --seed N` at c7caeab; the Murphi row
-is `make model` from an earlier commit, not rerun in r14.
+is `make model` from an earlier commit, not rerun in r15.
