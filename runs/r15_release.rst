@@ -212,6 +212,31 @@ copy's synthesis:
 - ``make views-check views-bad`` in ``build/views_eco``: 81 read-back items
   passed, and both bad views failed as they must.
 
+Further DRC draws
+=================
+
+Sign-off's drc runs the deck on 65 of the die's 325 windows, and ``--seed``
+draws others. After the release run, ``signoff run CONFIG --only drc --seed N
+-j 3`` ran on both databases of this run for seeds 1 and 2 (four runs side by
+side, 14 min each, separate ``--out`` folders):
+
+==============  ==========  ===========  ==================================
+Database        Seed        Verdict      Stock-rule markers, not judged
+==============  ==========  ===========  ==================================
+release 1.0     default     drc passed   31,117 (in the release run)
+release 1.0     1           drc passed   31,799 in 14 rules
+release 1.0     2           drc passed   29,503 in 15 rules
+release 1.1.1   default     drc passed   31,120 (in the release run)
+release 1.1.1   1           drc passed   31,795 in 14 rules
+release 1.1.1   2           drc passed   29,503 in 15 rules
+==============  ==========  ===========  ==================================
+
+Each run gave 0 violations (3 of 3 items). The windows' centres, estimated from
+the shapes in each window's GDS, give about 153 distinct windows of 325 over
+the three draws of each database. By the same estimate, seven of the 11 ECO
+cells lie in a drawn window. ``error_last`` and the three gates near it (x 96
+to 106 um, y 32 to 36 um) lie in none.
+
 Open
 ====
 
@@ -226,3 +251,5 @@ Open
   bench's runs. This run did not run it.
 - Paths, power and IR drop through the register files rest on their
   typical-only view with a 10% derate, and are estimates.
+- DRC is sampled: about 153 of 325 windows over three draws on each database,
+  and four of the ECO cells lie in no drawn window.

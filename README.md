@@ -119,8 +119,9 @@ Closed, each by the run named:
   gives 131.7 mW, as r13 gave on the ECO's, so the rise from r10's 129.8 mW is the workload run's;
 - release 1.1 in the specification's ECO form: the change as patches in `eco/`, applied with no
   fuzz to a copy whose design file names the copy only, its own level with `[frozen]`, goals and
-  views in a folder of its own, and CI that runs both levels (CI passed at 3232bbb; a stale
-  patch stops it at `make eco-tree`, and the ECO bench fails on release 1.0's RTL);
+  views in a folder of its own, and CI that runs both levels (CI on a clean clone passed at
+  7aaf1a5 in 19 min; a stale patch stops it at `make eco-tree`, and the ECO bench fails on release
+  1.0's RTL);
 - in r15, release 1.1.1's patch, repair and held routing equal to r13's and r14's, its views
   equal to the committed ones, and every own check passing on it (scan shift through all 16 chains
   with chain 5 at 1,230, four-state and OCC on both netlists, SLVT share, insertion and skew, Gray spread,
@@ -151,7 +152,10 @@ Open:
 - Every figure through a register file rests on its typical-only view with a 10% derate, so
   power, IR drop and those paths are estimates.
 - Sign-off's RTL comparison rests 28 compare points on random cycles, and its DRC samples 65 of
-  325 windows (the command's own notes).
+  325 windows (the command's own notes). After r15, `--only drc` with seeds 1 and 2 on both
+  databases passed with 0 violations; the three draws cover about 153 of the 325 windows on each,
+  and four of the eleven ECO cells lie in no drawn window (runs/r15_release.rst, section Further
+  DRC draws).
 
 ## Tools
 
