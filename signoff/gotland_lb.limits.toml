@@ -104,3 +104,13 @@ max = 2
 [[goal]]
 figure = "die_area_um2"
 max = 31000
+
+# The rate holds at every packet size: the least, over runs of packets of one size from 32 to
+# 2,048 bytes (1,500 and 2,048 among them), of the beats per 1000 core cycles
+[[goal]]
+figure = "bench_spread_least_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_single_least_beats_per_kcycle"
+min = 500
