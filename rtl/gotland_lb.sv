@@ -152,24 +152,27 @@ module gotland_lb #(
   logic h_rst_sync_n;
 
   lb_reset_sync u_core_reset (
-    .clk       (clk_core),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_sync_n)
+    .clk        (clk_core),
+    .rst_n_in   (core_rst_n),
+    .port_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_rst_sync_n)
   );
 
   lb_reset_sync u_egr_reset (
-    .clk       (clk_egr),
-    .rst_n_in  (egr_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (egr_rst_sync_n)
+    .clk        (clk_egr),
+    .rst_n_in   (egr_rst_n),
+    .port_rst_n (egr_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (egr_rst_sync_n)
   );
 
   lb_reset_sync u_h_reset (
-    .clk       (clk_h),
-    .rst_n_in  (hresetn),
-    .test_mode (test_mode),
-    .rst_n_out (h_rst_sync_n)
+    .clk        (clk_h),
+    .rst_n_in   (hresetn),
+    .port_rst_n (hresetn),
+    .test_mode  (test_mode),
+    .rst_n_out  (h_rst_sync_n)
   );
 
   // CONFIGURATION AND STATUS
@@ -183,6 +186,7 @@ module gotland_lb #(
   logic [INDEX_BITS-1:0] table_rd_index;
   logic [2:0]            table_rd_output;
   logic                  ts_decrease;
+  logic                  error_last;
   logic [63:0]           watermark;
   logic [7:0]            pkt_written;
   logic                  pkt_dropped;
@@ -244,6 +248,7 @@ module gotland_lb #(
     .table_rd_index    (table_rd_index),
     .table_rd_output   (table_rd_output),
     .ts_decrease       (ts_decrease),
+    .error_last        (error_last),
     .watermark         (watermark),
     .pkt_written       (pkt_written),
     .pkt_dropped       (pkt_dropped)
@@ -294,7 +299,8 @@ module gotland_lb #(
     .beat_error   (beat_error),
     .beat_data    (beat_data),
     .beat_ts      (beat_ts),
-    .ts_decrease  (ts_decrease)
+    .ts_decrease  (ts_decrease),
+    .error_last   (error_last)
   );
 
   lb_hold_fifo u_hold_fifo (

@@ -1,4 +1,4 @@
-// Descriptor FIFO and two read lanes that copy whole packets from the holding FIFO into the output queues.
+// Descriptor FIFO and two read lanes that copy packets from the holding FIFO into the output queues.
 module lb_distributor (
   input  logic             clk,
   input  logic             rst_n,
@@ -57,6 +57,9 @@ module lb_distributor (
   logic [7:0]        write_pos;
   logic              allocate;
   logic              close;
+  logic [4:0]        close_index;    // entry that the last beat closes
+  logic              close_end_low;
+  logic [2:0]        close_bytes;
   logic [31:0]       write_onehot;   // entry at write_ptr
   logic [31:0]       route_onehot;   // next entry to get its output
   logic [31:0]       allocate_entry;
@@ -66,6 +69,9 @@ module lb_distributor (
   assign write_pos      = {write_lap, hold_wr_addr};
   assign allocate       = beat_valid && beat_sop;
   assign close          = beat_valid && beat_eop;
+  assign close_index    = beat_sop ? write_ptr[4:0] : write_ptr[4:0] - 5'd1;
+  assign close_end_low  = beat_empty[3];
+  assign close_bytes    = 3'd0 - beat_empty[2:0];
   assign allocate_entry = {32{allocate}} & write_onehot;
   assign close_entry    = {32{close}} & (beat_sop ? write_onehot : {write_onehot[0], write_onehot[31:1]});
   assign route_entry    = {32{route_valid}} & route_onehot;
@@ -174,8 +180,8 @@ module lb_distributor (
       end
       if (close_entry[e]) begin
         desc_end[e]     <= hold_wr_addr;
-        desc_end_low[e] <= beat_empty[3];
-        desc_bytes[e]   <= 3'd0 - beat_empty[2:0];
+        desc_end_low[e] <= close_end_low;
+        desc_bytes[e]   <= close_bytes;
         desc_error[e]   <= beat_error;
       end
       if (route_entry[e]) begin
@@ -225,6 +231,7 @@ module lb_distributor (
   logic [31:0]     in_window;
   logic [1:0]      take_column;
   logic [3:0]      column_ready;
+  logic [3:0]      column_complete;
   logic [3:0][2:0] column_output;
   logic [3:0][7:0] column_start;
   logic [3:0][6:0] column_end;
@@ -237,7 +244,8 @@ module lb_distributor (
   assign take_column = take_ptr[1:0];
 
   always_comb begin
-    column_ready   = '0;
+    column_ready    = '0;
+    column_complete = '0;
     column_output  = '0;
     column_start   = '0;
     column_end     = '0;
@@ -247,8 +255,8 @@ module lb_distributor (
     for (int column = 0; column < 4; column++) begin
       for (int r = 0; r < 8; r++) begin
         if (in_window[4*r+column]) begin
-          column_ready[column]   = column_ready[column] |
-                                   (desc_complete[4*r+column] & desc_routed[4*r+column] & !desc_taken[4*r+column]);
+          column_ready[column]    = column_ready[column] | (desc_routed[4*r+column] & !desc_taken[4*r+column]);
+          column_complete[column] = column_complete[column] | desc_complete[4*r+column];
           column_output[column]  = column_output[column]  | desc_output[4*r+column];
           column_start[column]   = column_start[column]   | desc_start[4*r+column];
           column_end[column]     = column_end[column]     | desc_end[4*r+column];
@@ -265,6 +273,7 @@ module lb_distributor (
   // looks free here, but its output is then held by the lane that took it,
   // so the other lane skips it, and the same lane takes again two cycles on.
   logic [3:0]      win_ready;
+  logic [3:0]      win_complete;
   logic [3:0][2:0] win_output;
   logic [3:0][7:0] win_start;
   logic [3:0][6:0] win_end;
@@ -286,6 +295,7 @@ module lb_distributor (
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 4; slot++) begin
+      win_complete[slot] <= column_complete[take_column + 2'(slot)];
       win_output[slot]  <= column_output[take_column + 2'(slot)];
       win_start[slot]   <= column_start[take_column + 2'(slot)];
       win_end[slot]     <= column_end[take_column + 2'(slot)];
@@ -308,6 +318,7 @@ module lb_distributor (
   logic [1:0][2:0] cur_output;
   logic [1:0]      cur_half;        // next word is the bank 1 half
   logic [1:0]      cur_first;
+  logic [1:0]      cur_complete;    // last beat written, end fields known
 
   logic [1:0]      next_valid;
   logic [1:0][4:0] next_index;
@@ -317,6 +328,7 @@ module lb_distributor (
   logic [1:0][2:0] next_bytes;
   logic [1:0]      next_error;
   logic [1:0][2:0] next_output;
+  logic [1:0]      next_complete;
 
   logic [1:0]      near_end;
 
@@ -325,7 +337,7 @@ module lb_distributor (
       logic [6:0] beat;
 
       beat           = 7'(cur_pos[lane]);
-      near_end[lane] = 7'(cur_end[lane] - beat) < 7'd4;
+      near_end[lane] = cur_complete[lane] && 7'(cur_end[lane] - beat) < 7'd4;
     end
   end
 
@@ -393,8 +405,10 @@ module lb_distributor (
   logic [2:0] pick_bytes;
   logic       pick_error;
   logic [2:0] pick_output;
+  logic       pick_complete;
 
   always_comb begin
+    pick_complete = 1'b0;
     pick_index   = '0;
     pick_start   = '0;
     pick_end     = '0;
@@ -410,6 +424,48 @@ module lb_distributor (
       pick_bytes   = pick_bytes   | ({3{pick[slot]}} & win_bytes[slot]);
       pick_error   = pick_error   | (pick[slot] & win_error[slot]);
       pick_output  = pick_output  | ({3{pick[slot]}} & win_output[slot]);
+      pick_complete = pick_complete | (pick[slot] & win_complete[slot]);
+    end
+  end
+
+  // CLOSES AFTER THE SNAPSHOT
+  // A lane may take a packet before its last beat is written. The snapshot misses a close in its
+  // own cycle and in the take cycle, so both are matched against the pick here, and later closes
+  // against each lane's packets.
+  logic       close_last;
+  logic [4:0] close_last_index;
+  logic [6:0] close_last_end;
+  logic       close_last_end_low;
+  logic [2:0] close_last_bytes;
+  logic       close_last_error;
+  logic       pick_close;
+  logic       pick_close_last;
+  logic [1:0] cur_close;
+  logic [1:0] next_close;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_last <= 1'b0;
+    end else begin
+      close_last <= close;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    close_last_index   <= close_index;
+    close_last_end     <= hold_wr_addr;
+    close_last_end_low <= close_end_low;
+    close_last_bytes   <= close_bytes;
+    close_last_error   <= beat_error;
+  end
+
+  assign pick_close      = close && close_index == pick_index;
+  assign pick_close_last = close_last && close_last_index == pick_index;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      cur_close[lane]  = close && close_index == cur_index[lane];
+      next_close[lane] = close && close_index == next_index[lane];
     end
   end
 
@@ -463,6 +519,7 @@ module lb_distributor (
   logic [1:0]       d2_error;
 
   logic [1:0]       take_here;
+  logic [1:0]       written;
 
   // lane A reads bank 0 when rd_phase is 0, lane B when it is 1
   assign slot_bank = {!rd_phase, rd_phase};
@@ -473,8 +530,11 @@ module lb_distributor (
       logic [6:0] beat;
 
       beat            = 7'(cur_pos[lane]);
-      last_word[lane] = beat == cur_end[lane] && (cur_half[lane] || cur_end_low[lane]);
-      issue[lane]     = cur_valid[lane] && cur_half[lane] == slot_bank[lane] && room[cur_output[lane]];
+      // the beat is in the bank once the write position has passed it
+      written[lane]   = cur_complete[lane] || cur_pos[lane] != write_pos;
+      last_word[lane] = cur_complete[lane] && beat == cur_end[lane] && (cur_half[lane] || cur_end_low[lane]);
+      issue[lane]     = cur_valid[lane] && cur_half[lane] == slot_bank[lane] && room[cur_output[lane]] &&
+                        written[lane];
       finish[lane]    = issue[lane] && last_word[lane];
       load[lane]      = next_valid[lane] && (!cur_valid[lane] || finish[lane]);
     end
@@ -483,10 +543,22 @@ module lb_distributor (
   // current and next packet
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cur_valid  <= '0;
-      next_valid <= '0;
+      cur_valid     <= '0;
+      next_valid    <= '0;
+      cur_complete  <= '0;
+      next_complete <= '0;
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
+        if (load[lane]) begin
+          cur_complete[lane] <= next_complete[lane] || next_close[lane];
+        end else if (cur_close[lane]) begin
+          cur_complete[lane] <= 1'b1;
+        end
+        if (take_here[lane]) begin
+          next_complete[lane] <= pick_complete || pick_close || pick_close_last;
+        end else if (next_close[lane]) begin
+          next_complete[lane] <= 1'b1;
+        end
         if (load[lane]) begin
           cur_valid[lane] <= 1'b1;
         end else if (finish[lane]) begin
@@ -506,10 +578,6 @@ module lb_distributor (
       if (load[lane]) begin
         cur_index[lane]   <= next_index[lane];
         cur_pos[lane]     <= next_start[lane];
-        cur_end[lane]     <= next_end[lane];
-        cur_end_low[lane] <= next_end_low[lane];
-        cur_bytes[lane]   <= next_bytes[lane];
-        cur_error[lane]   <= next_error[lane];
         cur_output[lane]  <= next_output[lane];
         cur_half[lane]    <= 1'b0;
         cur_first[lane]   <= 1'b1;
@@ -523,11 +591,40 @@ module lb_distributor (
       if (take_here[lane]) begin
         next_index[lane]   <= pick_index;
         next_start[lane]   <= pick_start;
+        next_output[lane]  <= pick_output;
+      end
+    end
+  end
+
+  // packet end fields, from the close itself while it is newer than the copy
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if ((load[lane] && next_close[lane]) || (!load[lane] && cur_close[lane])) begin
+        cur_end[lane]     <= hold_wr_addr;
+        cur_end_low[lane] <= close_end_low;
+        cur_bytes[lane]   <= close_bytes;
+        cur_error[lane]   <= beat_error;
+      end else if (load[lane]) begin
+        cur_end[lane]     <= next_end[lane];
+        cur_end_low[lane] <= next_end_low[lane];
+        cur_bytes[lane]   <= next_bytes[lane];
+        cur_error[lane]   <= next_error[lane];
+      end
+      if ((take_here[lane] && pick_close) || (!take_here[lane] && next_close[lane])) begin
+        next_end[lane]     <= hold_wr_addr;
+        next_end_low[lane] <= close_end_low;
+        next_bytes[lane]   <= close_bytes;
+        next_error[lane]   <= beat_error;
+      end else if (take_here[lane] && pick_close_last) begin
+        next_end[lane]     <= close_last_end;
+        next_end_low[lane] <= close_last_end_low;
+        next_bytes[lane]   <= close_last_bytes;
+        next_error[lane]   <= close_last_error;
+      end else if (take_here[lane]) begin
         next_end[lane]     <= pick_end;
         next_end_low[lane] <= pick_end_low;
         next_bytes[lane]   <= pick_bytes;
         next_error[lane]   <= pick_error;
-        next_output[lane]  <= pick_output;
       end
     end
   end

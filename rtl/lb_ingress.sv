@@ -22,7 +22,8 @@ module lb_ingress (
   output logic         beat_error,
   output logic [127:0] beat_data,
   output logic [63:0]  beat_ts,
-  output logic         ts_decrease
+  output logic         ts_decrease,
+  output logic         error_last
 );
 
   // INPUT REGISTER
@@ -123,6 +124,17 @@ module lb_ingress (
   always_ff @(posedge clk) begin
     if (beat_valid && beat_sop) begin
       last_ts <= in_ts_q;
+    end
+  end
+
+  // ERRORED LAST BEAT
+  // One cycle after a packet's last beat is taken with the error flag, from in_error or from the
+  // cut at 128 beats, for STATUS.ERROR_SEEN.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_last <= 1'b0;
+    end else begin
+      error_last <= beat_valid && beat_eop && beat_error;
     end
   end
 

@@ -24,13 +24,16 @@ module lb_occ (
 
   // RESET
   // The port reset acts only in function mode, so capture patterns may drive it without stopping the OCC.
+  // The synchronizer's plain stages are cleared by the port itself, so the controller stays in reset
+  // across the exit from test mode while the port is low.
   assign func_rst_n = rst_n | test_mode;
 
   lb_reset_sync u_reset (
-    .clk       (pll_clk),
-    .rst_n_in  (func_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (control_rst_n)
+    .clk        (pll_clk),
+    .rst_n_in   (func_rst_n),
+    .port_rst_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (control_rst_n)
   );
 
   // CROSSINGS

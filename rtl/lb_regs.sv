@@ -22,6 +22,7 @@ module lb_regs #(
   output logic [$clog2(TABLE_ENTRIES)-1:0] table_rd_index,
   input  logic [2:0]                       table_rd_output,
   input  logic                             ts_decrease,
+  input  logic                             error_last,
   input  logic [63:0]                      watermark,
   input  logic [7:0]                       pkt_written,
   input  logic                             pkt_dropped
@@ -51,6 +52,7 @@ module lb_regs #(
   logic [7:0]       sel_count;
   logic             sel_table;
   logic             ts_sticky;
+  logic             error_seen;
   logic [31:0]      drop_count;
   logic [7:0][31:0] pkt_count;
   logic [31:0]      watermark_lo;
@@ -145,10 +147,11 @@ module lb_regs #(
   end
 
   // STATUS AND COUNTERS
-  // A timestamp decrease in the cycle of a clearing write is kept.
+  // A timestamp decrease or an errored last beat in the cycle of a clearing write is kept.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ts_sticky  <= 1'b0;
+      error_seen <= 1'b0;
       drop_count <= '0;
       pkt_count  <= '0;
     end else begin
@@ -156,6 +159,11 @@ module lb_regs #(
         ts_sticky <= 1'b1;
       end else if (write_now && sel_status && op_wdata[0]) begin
         ts_sticky <= 1'b0;
+      end
+      if (error_last) begin
+        error_seen <= 1'b1;
+      end else if (write_now && sel_status && op_wdata[1]) begin
+        error_seen <= 1'b0;
       end
       if (pkt_dropped) begin
         drop_count <= drop_count + 32'd1;
@@ -182,7 +190,7 @@ module lb_regs #(
 
   always_comb begin
     read_value = ({32{sel_control}} & {31'd0, cfg_enable})
-               | ({32{sel_status}} & {31'd0, ts_sticky})
+               | ({32{sel_status}} & {30'd0, error_seen, ts_sticky})
                | ({32{sel_seed}} & cfg_hash_seed)
                | ({32{sel_interval}} & cfg_marker_interval)
                | ({32{sel_entries}} & 32'(TABLE_ENTRIES))
