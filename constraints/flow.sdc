@@ -28,8 +28,10 @@ source constraints/ports.sdc
 source constraints/crossings.sdc
 
 # TEST PORTS
+# scan_en and test_mode are timed as in shift mode, so that hold repair sees every SE pin, clock
+# gate enable and OCC scan gate.
 set scan [at_mean_arrival scan_clk]
-set test_inputs [get_ports {test_mode scan_in*}]
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set_input_delay {*}$scan -max 2000 $test_inputs
 set_input_delay {*}$scan -min 0 $test_inputs
 set_output_delay {*}$scan -max 2000 [get_ports scan_out*]
@@ -61,12 +63,6 @@ foreach {objects value} $capture_cases {
 }
 set_input_delay {*}$capture -max 2000 [get_ports test_capture]
 set_input_delay {*}$capture -min 0 [get_ports test_capture]
-
-# scan_en is bounded as in capture mode, one egress period into the OCCs and every scan enable,
-# which makes the flow build its tree.
-set_max_delay 833.3 -ignore_clock_latency -from [get_ports scan_en]
-# Its fall is synchronized in the OCCs, so no hold check applies from the port.
-set_false_path -hold -from [get_ports scan_en]
 
 # SCAN FLOP DATA INPUTS
 # A scan flop's D input is captured under scan_clk only in capture mode and only in the hclk
