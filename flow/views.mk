@@ -1,7 +1,5 @@
 # HAND-OFF VIEWS
-# Built from release 1.0's handed-off database into build/views by default. Release 1.1's are
-# built into build/views_eco by pointing VIEWS, VIEWS_ODB, VIEWS_SPEF, VIEWS_GDS and VIEWS_CHAINS
-# at its results (make eco-views).
+# Built from the handed-off database into build/views.
 VIEWS_ODB     ?= $(FINAL_ODB)
 VIEWS_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.txt
 VIEWS_SPEF    ?= $(FINAL_SPEF)
@@ -78,12 +76,10 @@ views-bad: views
 	grep -q "FAIL func SS liberty clock pins" $(VIEWS)/logs/bad_liberty.log
 
 # COMMITTED VIEWS
-# The release commits its abstract, its Liberty views and its scan chain table, which the ECO
-# level's rebuilt check holds to the ones that make eco-views has just built (make eco-views-commit).
+# The release commits its abstract, its Liberty views and its scan chain table, which sign-off's
+# rebuilt check holds to the ones just built.
 VIEWS_COMMITTED := views
 
 views-commit: $(VIEWS)/gotland_lb.lef $(VIEWS_LIBS) $(VIEWS)/gotland_lb_scan_chains.txt
-	@case "$(VIEWS)" in */build/views_eco) ;; \
-	  *) echo "views-commit: views/ holds release 1.1's views, so use make eco-views-commit"; exit 1 ;; esac
 	mkdir -p $(VIEWS_COMMITTED)
 	cp $(VIEWS)/gotland_lb.lef $(VIEWS_LIBS) $(VIEWS)/gotland_lb_scan_chains.txt $(VIEWS_COMMITTED)/

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
 # usage: scripts/coverage.sh [--design FILE] [--info FILE] [--exclusions FILE] [--out DIR] [--min PERCENT]
 # --design names the design file (design.json by default). Its folder is the tree whose rtl/ is
-# judged and whose tb/ gives the cell and macro models: release 1.1's patched copy is judged with
-# --design build/eco/tree/design.json.
+# judged and whose tb/ gives the cell and macro models.
 # With --info (or COVERAGE_INFO) an existing lcov file is judged, and nothing is built or run.
 set -euo pipefail
 

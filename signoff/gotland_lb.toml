@@ -120,3 +120,18 @@ scheme = "qualified"
 from = ["g_queue[*].u_queue.sideband"]
 to = ["g_queue[*].u_queue.side_pick"]
 reason = "sideband words of the queue FIFO, read only below the synchronized Gray write pointer"
+
+# HAND-OFF VIEWS
+# Integration holds the committed abstract, Liberty views and chain table, so each must be the one
+# that make signoff has just built from the handed-off database (make views-commit copies them).
+[[rebuilt]]
+committed = "views/gotland_lb.lef"
+built = "build/views/gotland_lb.lef"
+
+[[rebuilt]]
+committed = "views/gotland_lb_*.lib"
+built = "build/views/gotland_lb_*.lib"
+
+[[rebuilt]]
+committed = "views/gotland_lb_scan_chains.txt"
+built = "build/views/gotland_lb_scan_chains.txt"
