@@ -129,16 +129,20 @@ Credits:
 - The sender keeps a credit count, which is 0 after ``core_rst_n``. Each
   ``in_credit`` pulse adds one, each beat with ``in_valid`` uses one, and the
   sender presents a beat only while it holds a credit.
-- The block grants at most one credit per cycle and at most 128 outstanding. It
-  grants one only while a holding FIFO entry and a descriptor entry are both
-  free, counting credits already granted.
+- The block grants at most one credit per cycle and at most 32 outstanding
+  (one descriptor entry each), so a sender must not wait for more than that
+  before it sends. It grants one only while a holding FIFO entry and a
+  descriptor entry are both free, counting credits already granted.
 - ``CONTROL.ENABLE`` = 0 stops new credits. Beats already credited are still
   accepted.
 
 Packets of up to 128 beats (2,048 bytes) pass whole. A longer packet is cut.
 Its 128th beat is taken as the last beat with the error flag set and 16 valid
 bytes, and its further beats up to ``in_eop`` are accepted, credited and
-dropped. ``STATUS.TS_DECREASE`` is set when a packet's ``in_ts`` is lower
+dropped. ``STATUS.ERROR_SEEN`` is set when the ingress takes a
+packet's last beat with the error flag, from ``in_error`` or from the cut. The
+dropped beats of a cut packet do not set it, nor does ``in_error`` on a beat
+without ``in_eop``. ``STATUS.TS_DECREASE`` is set when a packet's ``in_ts`` is lower
 (unsigned) than the previous packet's. The first packet after ``core_rst_n`` is
 not compared. A sender that breaks the framing (a beat outside a packet,
 ``in_sop`` inside one) gets no defined outcome.
@@ -188,9 +192,12 @@ Bytes       Field
 39          kind: 0 non-IP, 4 IPv4, 6 IPv6
 ==========  ==============================================================
 
+Key fields are in network order (byte 32 is the upper byte of the low port).
+
 The hash is CRC-32C (reflected polynomial 0x82F63B78, reflected input and
-output, final XOR 0xFFFFFFFF) with ``HASH_SEED`` as the initial value. With the
-reset seed 0xFFFFFFFF the CRC of ASCII "123456789" is 0xE3069283.
+output, final XOR 0xFFFFFFFF) with ``HASH_SEED``, not bit-reversed, as the
+initial value of the reflected register. With the reset seed 0xFFFFFFFF the CRC
+of ASCII "123456789" is 0xE3069283.
 
 Output links
 ============
@@ -207,9 +214,11 @@ meaning. ``outK_error`` is set on the last word of a packet that arrived with
   outstanding. A word or marker is sent only against a credit.
 - A credit that arrives while the output holds none and data is waiting gives
   the next ``outK_valid`` within 6 egr_clk cycles, counting the credit's cycle
-  as 0.
-- Packets for one output leave in ingress order, each as one unbroken run of
-  words. Order across outputs is free.
+  as 0. Data is waiting once a word has been in the output's queue for 5
+  egr_clk cycles.
+- Packets for one output leave in ingress order. Words of one packet may be
+  separated by idle cycles, also while the output holds credits. No other
+  packet or marker comes between them. Order across outputs is free.
 
 A marker word has ``outK_valid`` and ``outK_marker`` set, ``outK_data`` = W,
 and ``outK_last``, ``outK_bytes`` and ``outK_error`` at 0. Markers are sent only
@@ -222,7 +231,9 @@ W is the timestamp of the oldest packet, in ingress order, not yet completely
 written to its queue, or with none in flight, the timestamp of the newest
 packet written. A packet is in flight from its first beat at ingress. A packet
 dropped for a closed queue counts as written once it has been dropped to its
-last word. W never decreases and is 0 after ``core_rst_n``.
+last word. W follows this definition up to 40 core_clk cycles late. Where the
+definition gives a lower value, W keeps its own. W never decreases and is 0
+after ``core_rst_n``.
 
 Every ``MARKER_INTERVAL`` core cycles (0 stops them) a marker is made for every
 output, carrying the value of W at that cycle and the position of that queue's
@@ -265,17 +276,14 @@ Register map
 Every register lives in the core domain and takes its reset value at
 ``core_rst_n``. ``hresetn`` leaves the registers as they are.
 
-This map is release 1.0's. Release 1.1 adds ``STATUS`` bit 1, ``ERROR_SEEN``, by
-a functional ECO on release 1.0's layout; its rows are in the patch set
-``eco/03_interface.patch``, and in release 1.0 the bit reads 0.
-
 ==============  ===================  ======  ===============  ==========================================================
 Address         Name                 Access  Reset            Content
 ==============  ===================  ======  ===============  ==========================================================
 0x000           CONTROL              RW      0x00000001       bit 0 ENABLE, grant ingress credits
-0x004           STATUS               RW1C    0x00000000       bit 0 TS_DECREASE, sticky, written 1 clears it
+0x004           STATUS               RW1C    0x00000000       bit 0 TS_DECREASE and bit 1 ERROR_SEEN, each sticky
+                                                              and cleared by writing 1 to it
 0x008           HASH_SEED            RW      0xFFFFFFFF       CRC-32C initial value
-0x00C           MARKER_INTERVAL      RW      0x00000000       core cycles between markers, 0 stops them
+0x00C           MARKER_INTERVAL      RW      0x00000000       bits 31:0, core cycles between markers, 0 stops them
 0x010           TABLE_ENTRIES        RO      parameter        table size (0x80 as built)
 0x014           DROP_COUNT           RO      0x00000000       packets dropped at a closed queue, wraps
 0x018           WATERMARK_LO         RO      0x00000000       W bits 31:0
@@ -283,6 +291,8 @@ Address         Name                 Access  Reset            Content
 0x040 + 4k      PKT_COUNT k          RO      0x00000000       packets completely written to queue k, wraps
 0x800 + 4i      TABLE i              RW      i mod 8          bits 2:0 output number, i < TABLE_ENTRIES
 ==============  ===================  ======  ===============  ==========================================================
+
+A ``STATUS`` bit is set within 3 core_clk cycles of the beat that causes it.
 
 The table window spans 0x800 to 0xFFC, room for the largest table of 512
 entries. A write to ``HASH_SEED`` or to a table entry applies to every packet
@@ -323,10 +333,12 @@ All three    64 ns together at power-up
   is low. After release the block grants credits afresh, the first within 16
   core_clk cycles.
 - Each output goes on sending the complete words already in its queue until
-  the queue is flushed, after release. A packet in progress on the output is
-  ended by one flush word (``outK_last`` and ``outK_error`` set,
-  ``outK_bytes`` = 0, data without meaning, sent against a credit), after which
-  the output sends nothing until the flush is done. The rest of the queue is
+  the queue is flushed, after release. Until the flush, the output may also
+  send the marker that waits on its egress side. A packet in progress on the
+  output, also one whose later beats had not yet arrived, is ended by one flush
+  word (``outK_last`` and ``outK_error`` set, ``outK_bytes`` = 0, data without
+  meaning, sent against a credit), after which the output sends nothing until
+  the flush is done. The rest of the queue is
   discarded and the waiting marker is dropped. New packets follow the flush,
   each whole. Packets routed to an output whose flush still waits for a credit
   are dropped and counted in ``DROP_COUNT``.
@@ -342,7 +354,9 @@ All three    64 ns together at power-up
   egr_clk cycles after release.
 - Every queued word and marker on the egress side is discarded. The core drops
   whole packets for every output from when it sees the egress reset until each
-  queue's flush has completed after release. A packet that was partly written is dropped to its last word.
+  queue's flush has completed after release. A packet whose first beat arrives
+  after the release is not dropped, unless its output's flush word still waits
+  for a credit. A packet that was partly written is dropped to its last word.
   Each dropped packet counts in ``DROP_COUNT``. Packets completely written
   before the reset count in ``PKT_COUNT`` even when the reset discards them.
 - After release every output starts with a whole packet or a marker. Ingress,
@@ -383,6 +397,8 @@ core_rst_n    a beat after the first ``in_credit``. An AHB access from the first
 egr_rst_n     credits from the 8th egr_clk cycle after release, then a whole packet or a marker
 hresetn       an AHB access in the first hclk cycle, carried out after wait states
 ============  =================================================================================
+
+In test mode, an access in the first hclk cycle after ``hresetn`` may get ERROR.
 
 Test mode
 =========
@@ -526,6 +542,7 @@ A credit in the cycle a word is sent                Both count, and the credit c
 ``MARKER_INTERVAL`` written with a marker pending   Markers already made are still sent. The interval restarts at
                                                     the write, and 0 stops new markers.
 W1C of ``TS_DECREASE`` and a new decrease           In one core cycle the bit stays set.
+W1C of ``ERROR_SEEN`` and a new errored last beat   In one core cycle the bit stays set.
 ``PKT_COUNT`` read while it increments              The count before that cycle's increment. At the ports, any
                                                     value between the counts at the start and end of the access.
 ``DROP_COUNT`` read while it increments             As for ``PKT_COUNT``.

@@ -16,6 +16,10 @@ module gotland_lb_tb;
   localparam logic [11:0] PKT_COUNT       = 12'h040;
   localparam logic [11:0] TABLE           = 12'h800;
 
+  // STATUS BITS
+  localparam logic [31:0] TS_DECREASE = 32'h1;
+  localparam logic [31:0] ERROR_SEEN  = 32'h2;
+
   // Clock edges are placed so that no two domains share a time step in the test-mode run.
   localparam longint EGR_PERIOD_PS = 833;
   localparam longint EGR_FIRST_PS = 517;
@@ -177,6 +181,7 @@ module gotland_lb_tb;
   // BENCH STATE
   RouteModel route = new();
   Scoreboard sb = new(route);
+  StatusModel status = new();
   string test_name = "workload";
   int seed = 1;
   real core_period = 1.0;
@@ -190,6 +195,7 @@ module gotland_lb_tb;
   int core_high = 0;
   bit credit_seen = 1'b0;
   realtime core_release = 0.0;
+  realtime core_assert = 0.0;
   realtime hresetn_release = 0.0;
   int hclk_low = 0;
   int egr_low = 0;
@@ -227,8 +233,14 @@ module gotland_lb_tb;
 
   always @(posedge core_clk) core_cycle++;
   always @(posedge core_rst_n) core_release = $realtime;
+  always @(negedge core_rst_n) core_assert = $realtime;
   always @(posedge hresetn) hresetn_release = $realtime;
   always @(posedge egr_clk) egr_cycle++;
+
+  // In test mode a reset port acts only with a capture, so only resets released in function count.
+  always @(posedge core_rst_n) begin
+    if (!test_mode) status.core_reset(core_assert, $realtime + 10.0 * core_period, $realtime - core_assert >= 64.0);
+  end
 
   // INGRESS SENDER
   Packet tx_queue[$];
@@ -260,6 +272,7 @@ module gotland_lb_tb;
   endfunction
 
   function automatic void ingress_step();
+    bit fresh_credit;
     if (!core_rst_n) begin
       in_credits = 0;
       if (!test_mode) scan_loaded = 0;
@@ -272,28 +285,36 @@ module gotland_lb_tb;
       return;
     end
 
-    if (checks_on && in_credit && !scan_loaded) in_credits++;
-    if (in_credits > 128) begin
-      fail($sformatf("ingress granted %0d credits outstanding, at most 128", in_credits));
-      in_credits = 128;
+    // A credit counts from the cycle after its pulse, so the beat that it grants goes out one cycle later.
+    fresh_credit = checks_on && in_credit && !scan_loaded;
+    if (fresh_credit) in_credits++;
+    if (in_credits > 32) begin
+      fail($sformatf("ingress granted %0d credits outstanding, at most 32", in_credits));
+      in_credits = 32;
     end
 
     if (tx_packet == null && tx_queue.size() > 0) begin
       tx_packet = tx_queue.pop_front();
       tx_beat = 0;
     end
-    if (tx_packet == null || in_credits == 0 || scan_loaded) begin
+    if (tx_packet == null || in_credits - int'(fresh_credit) == 0 || scan_loaded) begin
       ingress_idle();
       return;
     end
 
     // one beat
-    if (tx_beat == 0) sb.add(tx_packet, $realtime);
+    if (tx_beat == 0) begin
+      sb.add(tx_packet, $realtime);
+      status.first_beat(tx_packet.ts, $realtime);
+    end
+    if (tx_beat == (tx_packet.is_cut() ? 127 : tx_packet.beats() - 1)) begin
+      status.last_beat(tx_packet.tail_error(), $realtime);
+    end
     in_valid = 1'b1;
     in_sop = (tx_beat == 0);
     in_eop = (tx_beat == tx_packet.beats() - 1);
     in_empty = in_eop ? tx_packet.empty() : 4'($urandom);
-    in_error = in_eop ? tx_packet.error_in : 1'b0;
+    in_error = in_eop ? tx_packet.error_in : tx_packet.error_early;
     in_data = tx_packet.beat(tx_beat);
     in_ts = in_sop ? tx_packet.ts : {$urandom, $urandom};
     in_credits--;
@@ -513,10 +534,23 @@ module gotland_lb_tb;
     bit error;
     bit aborted;
     int waits;
+    realtime started;  // address phase
   } ahb_result_t;
 
   function automatic bit routed_address(logic [11:0] addr);
     return addr == HASH_SEED || (addr >= TABLE && int'(addr - TABLE) / 4 < route.entries);
+  endfunction
+
+  // STATUS read against the reference model, where the model is certain
+  function automatic void status_check(logic [31:0] data, realtime from_time, realtime until_time);
+    string names[2] = '{"TS_DECREASE", "ERROR_SEEN"};
+    int value;
+    for (int b = 0; b < 2; b++) begin
+      value = status.expected(b, from_time, until_time);
+      if (value >= 0 && data[b] != value[0]) begin
+        fail($sformatf("STATUS reads %08h, the reference model gives %s = %0d", data, names[b], value));
+      end
+    end
   endfunction
 
   task automatic ahb_idle();
@@ -531,12 +565,14 @@ module gotland_lb_tb;
                               output ahb_result_t result);
     Version version;
     bit routed;
+    bit status_access;
     bit error_first;
     bit timed;
     result.rdata = '0;
     result.error = 0;
     result.aborted = 0;
     result.waits = 0;
+    result.started = 0.0;
 
     // address phase
     @(negedge hclk);
@@ -555,6 +591,8 @@ module gotland_lb_tb;
     ahb_hprot = 4'($urandom);
     routed = select && write && size == 3'd2 && trans[1] && routed_address(addr);
     if (routed) version = route.begin_write(addr == HASH_SEED ? -1 : int'(addr - TABLE) / 4, wdata, $realtime);
+    status_access = select && size == 3'd2 && trans[1] && addr[11:2] == STATUS[11:2];
+    result.started = $realtime;
     @(negedge hclk);
 
     // data phase
@@ -565,6 +603,7 @@ module gotland_lb_tb;
       if (!hresetn) begin
         result.aborted = 1;
         if (routed) route.end_write(version, 1, FOREVER);
+        if (status_access && write) status.write(wdata, result.started, $realtime + 400.0, 0);
         return;
       end
       if (ahb_hreadyout) break;
@@ -580,6 +619,7 @@ module gotland_lb_tb;
         fail($sformatf("AHB access to %03h not answered after 400 hclk cycles", addr));
         result.aborted = 1;
         if (routed) route.end_write(version, 1, FOREVER);
+        if (status_access && write) status.write(wdata, result.started, FOREVER, 0);
         return;
       end
       @(negedge hclk);
@@ -589,6 +629,13 @@ module gotland_lb_tb;
     if (timed && result.waits > 16) fail($sformatf("AHB access to %03h took %0d wait states", addr, result.waits));
     if (ahb_hresp && !error_first) fail($sformatf("AHB ERROR at %03h without its first cycle", addr));
     if (routed) route.end_write(version, !result.error, $realtime + HCLK_PERIOD);
+    if (status_access && !result.error) begin
+      if (write) begin
+        status.write(wdata, result.started, $realtime, 1);
+      end else begin
+        status_check(result.rdata, result.started, $realtime);
+      end
+    end
   endtask
 
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
@@ -748,6 +795,7 @@ module gotland_lb_tb;
   // START AND END
   task automatic start_up();
     logic [31:0] entries;
+    status.latency = 10.0 * core_period;
     ahb_idle();
     core_rst_n = 1'b0;
     egr_rst_n = 1'b0;
@@ -786,8 +834,9 @@ module gotland_lb_tb;
     $finish;
   endtask
 
+  // A run may raise watchdog_ns while it waits.
   initial begin
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns) #(watchdog_ns - $realtime);
     fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, watchdog_ns));
     finish_test();
   end
@@ -828,6 +877,57 @@ module gotland_lb_tb;
     end
   endtask
 
+  // RATE AT EVERY PACKET SIZE
+  localparam int RATE_WARM_CYCLES = 1500;
+  localparam int RATE_COUNT_CYCLES = 3000;
+  localparam int RATE_SIZES[11] = '{32, 64, 128, 256, 512, 768, 1024, 1280, 1500, 1792, 2048};
+
+  // Packets of one size, in turn to all eight outputs or all to one. The sender keeps a backlog
+  // through the window and every receiver grants a credit in every egr_clk cycle.
+  task automatic size_rate(input int bytes, input bit spread, input int out, output int rate);
+    Flow flows[8];
+    int count;
+    longint start_beats;
+    for (int k = 0; k < 8; k++) flows[k] = flow_for(spread ? k : out, bytes);
+    count = (RATE_WARM_CYCLES + RATE_COUNT_CYCLES) / ((bytes + 15) / 16) + 16;
+    start_beats = beats_in;
+    for (int i = 0; i < count; i++) send(make_packet(flows[i % 8], bytes));
+    wait_beats(start_beats + 1, 1000.0);
+    core_cycles(RATE_WARM_CYCLES);
+    start_beats = beats_in;
+    core_cycles(RATE_COUNT_CYCLES);
+    rate = int'((beats_in - start_beats) * 1000 / RATE_COUNT_CYCLES);
+    if (tx_queue.size() == 0) fail($sformatf("the sender ran out of %0d-byte packets inside the window", bytes));
+
+    // Packets not yet started were never presented, so they are dropped before the drain.
+    tx_queue.delete();
+    wait_drain(40000.0);
+  endtask
+
+  task automatic size_rates(output int spread_least, output int single_least);
+    int rate;
+    spread_least = 1000000;
+    single_least = 1000000;
+    for (int k = 0; k < 8; k++) rx_burst[k] = 1000000000;
+    foreach (RATE_SIZES[i]) begin
+      size_rate(RATE_SIZES[i], 1, 0, rate);
+      $display("spread over all outputs, %0d-byte packets: %0d beats per 1000 cycles", RATE_SIZES[i], rate);
+      if (rate < spread_least) spread_least = rate;
+      if (rate < 1000) begin
+        fail($sformatf("spread traffic of %0d-byte packets passed %0d beats per 1000 cycles, at least 1000 wanted",
+                       RATE_SIZES[i], rate));
+      end
+      size_rate(RATE_SIZES[i], 0, i % 8, rate);
+      $display("single output out%0d, %0d-byte packets: %0d beats per 1000 cycles", i % 8, RATE_SIZES[i], rate);
+      if (rate < single_least) single_least = rate;
+      if (rate < 500) begin
+        fail($sformatf("single-output traffic of %0d-byte packets passed %0d beats per 1000 cycles, at least 500 wanted",
+                       RATE_SIZES[i], rate));
+      end
+    end
+    for (int k = 0; k < 8; k++) rx_burst[k] = 0;
+  endtask
+
   // TEST: WORKLOAD
   task automatic test_workload();
     Flow flows[16];
@@ -837,7 +937,10 @@ module gotland_lb_tb;
     longint mixed;
     Flow short_flows[8];
     int short_rate;
+    int spread_least;
+    int single_least;
 
+    watchdog_ns = 300000.0;
     set_receivers(64, 1000, 1000);
     start_up();
     for (int i = 0; i < 16; i++) flows[i] = flow_for(i / 2, 256);
@@ -936,8 +1039,14 @@ module gotland_lb_tb;
     bus_mode = 0;
     check_counts(-1);
 
+    // every packet size, last because the receivers then hold more credits than the outputs count
+    size_rates(spread_least, single_least);
+    check_counts(-1);
+
     $display("FIGURE spread_beats_per_kcycle %0d", spread);
     $display("FIGURE single_beats_per_kcycle %0d", single);
+    $display("FIGURE spread_least_beats_per_kcycle %0d", spread_least);
+    $display("FIGURE single_least_beats_per_kcycle %0d", single_least);
     $display("FIGURE bus_latency_cycles %0d", bus_latency_max);
     $display("FIGURE credit_to_beat_cycles %0d", credit_to_beat_max);
     if (spread < 1000) fail($sformatf("spread traffic passed %0d beats per 1000 cycles, at least 1000 wanted", spread));
@@ -954,6 +1063,7 @@ module gotland_lb_tb;
     int figure;
     logic [31:0] count;
     logic [31:0] last_count[8];
+    int errored;
 
     set_receivers(64, 1000, 1000);
     start_up();
@@ -1000,7 +1110,10 @@ module gotland_lb_tb;
 
     check_counts(-1);
     check_watermark();
-    reg_expect(STATUS, 32'd0, 32'h1, "STATUS");
+    errored = 0;
+    foreach (sb.sent[i]) errored += sb.sent[i].tail_error();
+    $display("%0d packets with an errored last beat", errored);
+    reg_expect(STATUS, (errored > 0) ? ERROR_SEEN : 32'h0, 32'h3, "STATUS");
     $display("FIGURE random_beats_per_kcycle %0d", figure);
     $display("FIGURE bus_latency_cycles %0d", bus_latency_min);
   endtask
@@ -1190,6 +1303,7 @@ module gotland_lb_tb;
     for (int i = 0; i < 34; i++) send(make_packet(case_flow(4, 0, 8'd6, 5, 16'h4000), 2048));
     wait_drain(40000.0);
     check_counts(-1);
+    reg_expect(STATUS, ERROR_SEEN, 32'h3, "STATUS after errored and cut packets");
   endtask
 
   // TEST: CONFIGURATION CHANGES IN TRAFFIC
@@ -1243,6 +1357,160 @@ module gotland_lb_tb;
   endtask
 
   // TEST: REGISTERS
+  // The beat goes out `offset` core cycles after an hclk falling edge, and the access starts at the
+  // next one. The clock phases are fixed, so one offset always meets the access in the same core cycle.
+  task automatic error_beside_status(input bit write, input int offset, input Flow flow,
+                                     output logic [31:0] value, output int waits);
+    ahb_result_t result;
+    Packet p;
+    p = make_packet(flow, 16);
+    p.error_in = 1;
+    reg_write(STATUS, ERROR_SEEN);
+    core_cycles(10);
+    @(negedge hclk);
+    fork
+      ahb_transfer(write, STATUS, ERROR_SEEN, 3'd2, 2'b10, 1, result);
+      begin
+        core_cycles(offset);
+        #(core_period / 4.0);
+        send(p);
+      end
+    join
+    if (result.error) fail($sformatf("STATUS %s beside an errored beat got ERROR", write ? "write" : "read"));
+    waits = result.waits;
+    if (write) begin
+      wait_sent(1000.0);
+      core_cycles(10);
+      reg_read(STATUS, value);
+    end else begin
+      value = result.rdata;
+    end
+  endtask
+
+  task automatic error_seen_cases();
+    Flow flow;
+    Packet p;
+    longint start_beats;
+    logic [31:0] value;
+    int read_waits;
+    int write_waits;
+    int last_seen;
+    logic [31:0] after_write[3];
+
+    // errored last beat with the AHB idle throughout
+    flow = flow_for(2, 40);
+    reg_expect(STATUS, 32'h0, 32'h3, "STATUS before any errored packet");
+    p = make_packet(flow, 40);
+    p.error_in = 1;
+    send(p);
+    wait_drain(5000.0);
+    reg_expect(STATUS, ERROR_SEEN, 32'h3, "STATUS after an errored last beat with the AHB idle");
+    reg_expect(STATUS, ERROR_SEEN, 32'h3, "STATUS read a second time");
+
+    // writes that leave it set
+    reg_write(STATUS, 32'h0);
+    reg_expect(STATUS, ERROR_SEEN, 32'h3, "STATUS after writing 0");
+    reg_write(STATUS, TS_DECREASE);
+    reg_expect(STATUS, ERROR_SEEN, 32'h3, "STATUS after writing 1 to TS_DECREASE only");
+    reg_write(STATUS, ~ERROR_SEEN);
+    reg_expect(STATUS, ERROR_SEEN, 32'hFFFFFFFF, "STATUS after writing 1 to every other bit");
+    reg_write(CONTROL, 32'hFFFF_FFFF);
+    reg_write(HASH_SEED, 32'hFFFF_FFFF);
+    reg_write(DROP_COUNT, 32'hFFFF_FFFF);
+    reg_write(12'h020, 32'hFFFF_FFFF);
+    reg_expect(STATUS, ERROR_SEEN, 32'h3, "STATUS after writing ones to other addresses");
+
+    // written 1 clears it
+    reg_write(STATUS, ERROR_SEEN);
+    reg_expect(STATUS, 32'h0, 32'h3, "STATUS after writing 1 to ERROR_SEEN");
+
+    // the two bits set and cleared apart
+    p = make_packet(flow, 40);
+    p.ts = 64'd7500;
+    send(p);
+    wait_drain(5000.0);
+    reg_expect(STATUS, TS_DECREASE, 32'h3, "STATUS after a lower timestamp on a good packet");
+    p = make_packet(flow, 40);
+    p.error_in = 1;
+    send(p);
+    wait_drain(5000.0);
+    reg_expect(STATUS, TS_DECREASE | ERROR_SEEN, 32'h3, "STATUS with both bits set");
+    reg_write(STATUS, ERROR_SEEN);
+    reg_expect(STATUS, TS_DECREASE, 32'h3, "STATUS after clearing ERROR_SEEN alone");
+    p = make_packet(flow, 40);
+    p.error_in = 1;
+    send(p);
+    wait_drain(5000.0);
+    reg_write(STATUS, TS_DECREASE);
+    reg_expect(STATUS, ERROR_SEEN, 32'h3, "STATUS after clearing TS_DECREASE alone");
+    p = make_packet(flow, 40);
+    p.ts = 64'd7800;
+    p.error_in = 1;
+    send(p);
+    wait_drain(5000.0);
+    reg_expect(STATUS, TS_DECREASE | ERROR_SEEN, 32'h3, "STATUS after one errored packet with a lower timestamp");
+    reg_write(STATUS, TS_DECREASE | ERROR_SEEN);
+    reg_expect(STATUS, 32'h0, 32'h3, "STATUS after clearing both bits");
+    ts_next = 64'd9000;
+
+    // in_error away from the last beat, and noise between beats
+    p = make_packet(flow, 80);
+    p.error_early = 1;
+    send(p);
+    wait_drain(5000.0);
+    reg_expect(STATUS, 32'h0, 32'h3, "STATUS after in_error on every beat but the last");
+    ingress_noise = 1;
+    core_cycles(200);
+    ingress_noise = 0;
+    reg_expect(STATUS, 32'h0, 32'h3, "STATUS after noise between beats");
+
+    // the cut at 128 beats
+    send(make_packet(flow, 2048));
+    wait_drain(10000.0);
+    reg_expect(STATUS, 32'h0, 32'h3, "STATUS after a good packet of 128 beats");
+    send(make_packet(flow, 2049));
+    wait_drain(10000.0);
+    reg_expect(STATUS, ERROR_SEEN, 32'h3, "STATUS after a good packet of 129 beats");
+    reg_write(STATUS, ERROR_SEEN);
+
+    // The dropped tail of a cut packet is no last beat, so its in_error comes after the clear and sets nothing.
+    p = make_packet(flow, 6400);
+    p.error_in = 1;
+    start_beats = beats_in;
+    send(p);
+    wait_beats(start_beats + 160, 5000.0);
+    reg_write(STATUS, ERROR_SEEN);
+    if (beats_in >= start_beats + 400) fail("the cut packet ended before ERROR_SEEN was cleared");
+    wait_drain(10000.0);
+    reg_expect(STATUS, 32'h0, 32'h3, "STATUS after the errored tail of a cut packet");
+
+    // A read finds the latest beat that it still sees. The write with the same timing is carried out
+    // in the same core cycle, so the next beat meets its clear.
+    last_seen = -1;
+    for (int offset = 0; offset < 40 && last_seen == offset - 1; offset++) begin
+      error_beside_status(0, offset, flow, value, read_waits);
+      if (value[1]) last_seen = offset;
+    end
+    if (last_seen < 0 || last_seen >= 39) begin
+      fail($sformatf("STATUS reads beside errored beats found no change of ERROR_SEEN, last seen at offset %0d",
+                     last_seen));
+    end else begin
+      $display("ERROR_SEEN: the read sees a beat at offset %0d after %0d wait states", last_seen, read_waits);
+      for (int k = 0; k < 3; k++) begin
+        error_beside_status(1, last_seen + k, flow, after_write[k], write_waits);
+        if (write_waits != read_waits) begin
+          fail($sformatf("STATUS write took %0d wait states, the read %0d", write_waits, read_waits));
+        end
+      end
+      if (after_write[0][1]) fail("ERROR_SEEN set one core cycle before a clearing write was kept");
+      if (!after_write[1][1]) fail("ERROR_SEEN set in the core cycle of a clearing write was lost");
+      if (!after_write[2][1]) fail("ERROR_SEEN set one core cycle after a clearing write was lost");
+    end
+    reg_write(STATUS, ERROR_SEEN);
+    wait_drain(5000.0);
+    reg_expect(STATUS, 32'h0, 32'h3, "STATUS after the clearing writes");
+  endtask
+
   task automatic test_registers();
     ahb_result_t result;
     Flow flow;
@@ -1271,7 +1539,7 @@ module gotland_lb_tb;
 
     // reset values and wait states
     reg_expect(CONTROL, 32'h1, 32'h1, "CONTROL");
-    reg_expect(STATUS, 32'h0, 32'h1, "STATUS");
+    reg_expect(STATUS, 32'h0, 32'h3, "STATUS");
     reg_expect(HASH_SEED, 32'hFFFFFFFF, 32'hFFFFFFFF, "HASH_SEED");
     reg_expect(MARKER_INTERVAL, 32'h0, 32'hFFFFFFFF, "MARKER_INTERVAL");
     reg_expect(TABLE_ENTRIES, 32'(route.entries), 32'hFFFFFFFF, "TABLE_ENTRIES");
@@ -1405,6 +1673,7 @@ module gotland_lb_tb;
     reg_expect(STATUS, 32'h0, 32'h1, "STATUS after writing 1");
     reg_expect(WATERMARK_LO, 32'd7000, 32'hFFFFFFFF, "WATERMARK_LO after a lower timestamp");
     ts_next = 64'd8000;
+    error_seen_cases();
 
     // ENABLE low: no new credits, credited beats still taken
     reg_write(CONTROL, 32'h0);
@@ -1672,9 +1941,34 @@ module gotland_lb_tb;
     end
   endtask
 
+  // STATUS read in the first hclk cycle after a release, which a core reset may refuse, and again
+  // in the 8th, where every access is carried out
+  task automatic status_after_release(input logic [31:0] value, input bit carried_out, input string name);
+    ahb_result_t result;
+    realtime released;
+    released = $realtime;
+    ahb_transfer(0, STATUS, 32'h0, 3'd2, 2'b10, 1, result);
+    if (result.aborted) begin
+      fail($sformatf("STATUS read in the first hclk cycle after %s was abandoned", name));
+    end else if (result.error) begin
+      $display("STATUS read in the first hclk cycle after %s: ERROR after %0d wait states", name, result.waits);
+      if (carried_out) fail($sformatf("STATUS read in the first hclk cycle after %s got ERROR", name));
+    end else begin
+      $display("STATUS read in the first hclk cycle after %s: %08h after %0d wait states", name, result.rdata,
+               result.waits);
+      if ((result.rdata & 32'h3) != value) begin
+        fail($sformatf("STATUS reads %08h in the first hclk cycle after %s, expected %08h under mask 00000003",
+                       result.rdata, name, value));
+      end
+    end
+    if ($realtime < released + 8 * HCLK_PERIOD) #(released + 8 * HCLK_PERIOD - $realtime);
+    reg_expect(STATUS, value, 32'h3, $sformatf("STATUS from the 8th hclk cycle after %s", name));
+  endtask
+
   task automatic test_core_reset();
     Flow pool[$];
     Flow long_flow;
+    Packet p;
     ahb_result_t result;
     realtime asserted;
     longint start_beats;
@@ -1758,6 +2052,25 @@ module gotland_lb_tb;
     core_reset_settle();
     random_traffic(pool, 80, 10);
     wait_drain(40000.0);
+
+    // ERROR_SEEN set in traffic and cleared by the reset
+    start_beats = beats_in;
+    p = make_packet(pool[0], 200);
+    p.error_in = 1;
+    send(p);
+    random_traffic(pool, 150, 0);
+    wait_beats(start_beats + p.beats() + 20, 5000.0);
+    reg_expect(STATUS, ERROR_SEEN, 32'h3, "STATUS in traffic before the core reset");
+    core_cycles(200);
+    if (tx_queue.size() == 0) fail("traffic ended before the core reset");
+    core_reset_assert();
+    #100.0;
+    core_rst_n = 1'b1;
+    status_after_release(32'h0, 0, "core_rst_n");
+    core_reset_settle();
+    reg_expect(STATUS, 32'h0, 32'h3, "STATUS after the core reset");
+    wait_drain(40000.0);
+    reg_expect(STATUS, 32'h0, 32'h3, "STATUS after good traffic");
     bus_mode = 0;
 
     // accesses beside a core reset
@@ -1829,7 +2142,9 @@ module gotland_lb_tb;
   task automatic test_egr_reset();
     Flow pool[$];
     Flow long_flow;
+    Packet p;
     ahb_result_t result;
+    longint start_beats;
 
     set_receivers(64, 600, 1000);
     start_up();
@@ -1871,14 +2186,36 @@ module gotland_lb_tb;
     egress_reset(64.0);
     random_traffic(pool, 60, 10);
     wait_drain(40000.0);
+
+    // ERROR_SEEN kept through an egress reset in traffic
+    start_beats = beats_in;
+    p = make_packet(pool[0], 200);
+    p.error_in = 1;
+    send(p);
+    random_traffic(pool, 120, 0);
+    wait_beats(start_beats + p.beats() + 20, 5000.0);
+    reg_expect(STATUS, ERROR_SEEN, ERROR_SEEN, "STATUS in traffic before the egress reset");
+    core_cycles(200);
+    if (tx_queue.size() == 0) fail("traffic ended before the egress reset");
+    fork
+      egress_reset(80.0);
+      begin
+        @(posedge egr_rst_n);
+        status_after_release(ERROR_SEEN, 1, "egr_rst_n");
+      end
+    join
+    wait_drain(40000.0);
+    reg_expect(STATUS, ERROR_SEEN, ERROR_SEEN, "STATUS after the egress reset");
     bus_mode = 0;
     check_counts(1);
   endtask
 
   task automatic test_ahb_reset();
     Flow pool[$];
+    Packet p;
     ahb_result_t result;
     logic [31:0] data;
+    longint start_beats;
 
     set_receivers(64, 400, 1000);
     start_up();
@@ -1936,6 +2273,24 @@ module gotland_lb_tb;
     if (result.waits < 2) fail("byte write in the first hclk cycle after hresetn was not held");
     reg_expect(MARKER_INTERVAL, data, 32'hFFFFFFFF, "MARKER_INTERVAL after a refused byte write");
     wait_drain(60000.0);
+
+    // ERROR_SEEN kept through hresetn in traffic
+    start_beats = beats_in;
+    p = make_packet(pool[0], 200);
+    p.error_in = 1;
+    send(p);
+    random_traffic(pool, 120, 0);
+    wait_beats(start_beats + p.beats() + 20, 5000.0);
+    reg_expect(STATUS, ERROR_SEEN, ERROR_SEEN, "STATUS in traffic before hresetn");
+    core_cycles(200);
+    if (tx_queue.size() == 0) fail("traffic ended before hresetn");
+    @(negedge hclk);
+    hresetn = 1'b0;
+    #40.0;
+    hresetn = 1'b1;
+    status_after_release(ERROR_SEEN, 1, "hresetn");
+    wait_drain(60000.0);
+    reg_expect(STATUS, ERROR_SEEN, ERROR_SEEN, "STATUS after hresetn");
     bus_mode = 0;
     check_counts(-1);
   endtask
@@ -2162,6 +2517,7 @@ module gotland_lb_tb;
     reg_expect(HASH_SEED, 32'hFFFFFFFF, 32'hFFFFFFFF, "HASH_SEED after shift and reset");
     reg_expect(MARKER_INTERVAL, 32'h0, 32'hFFFFFFFF, "MARKER_INTERVAL after shift and reset");
     reg_expect(DROP_COUNT, 32'h0, 32'hFFFFFFFF, "DROP_COUNT after shift and reset");
+    reg_expect(STATUS, 32'h0, 32'hFFFFFFFF, "STATUS after shift and reset");
     for (int i = 0; i < 8; i++) begin
       reg_expect(TABLE + 12'(4 * (16 * i + 5)), 32'((16 * i + 5) % 8), 32'h7, "TABLE after shift and reset");
     end
@@ -2190,12 +2546,123 @@ module gotland_lb_tb;
     tm_watch = 1;
   endtask
 
+  // EXIT AFTER A SHIFT
+  // From the exit on, a domain whose reset port is low is in reset from the first PLL edge that its OCC
+  // passes, within three PLL cycles. Before that edge an output may keep what the shift left in it, so
+  // it may fall, but it never rises, and from the third edge on it is low.
+  bit exit_core_watch = 1'b0;
+  bit exit_egr_watch = 1'b0;
+  int exit_core_edges = 0;
+  int exit_egr_edges = 0;
+  logic [1:0] exit_core_last;
+  logic [7:0] exit_egr_last;
+
+  always @(posedge core_clk) if (exit_core_watch) exit_core_edges++;
+  always @(posedge egr_clk) if (exit_egr_watch) exit_egr_edges++;
+
+  always @(negedge core_clk) begin
+    if (exit_core_watch) begin
+      automatic logic [1:0] now = {in_credit, bus_out_valid};
+      automatic string names[2] = '{"bus_out_valid", "in_credit"};
+      for (int i = 0; i < 2; i++) begin
+        if (now[i] !== 1'b0 && exit_core_last[i] === 1'b0) begin
+          fail($sformatf("%s rose at core_clk edge %0d after the exit from test mode, with core_rst_n low",
+                         names[i], exit_core_edges));
+        end else if (now[i] !== 1'b0 && exit_core_edges >= 3) begin
+          fail($sformatf("%s high at core_clk edge %0d after the exit from test mode, with core_rst_n low",
+                         names[i], exit_core_edges));
+        end
+      end
+      exit_core_last = now;
+    end
+  end
+
+  always @(negedge egr_clk) begin
+    if (exit_egr_watch) begin
+      for (int k = 0; k < 8; k++) begin
+        if (out_valid[k] !== 1'b0 && exit_egr_last[k] === 1'b0) begin
+          fail($sformatf("out%0d_valid rose at egr_clk edge %0d after the exit from test mode, with egr_rst_n low",
+                         k, exit_egr_edges));
+        end else if (out_valid[k] !== 1'b0 && exit_egr_edges >= 3) begin
+          fail($sformatf("out%0d_valid high at egr_clk edge %0d after the exit from test mode, with egr_rst_n low",
+                         k, exit_egr_edges));
+        end
+      end
+      exit_egr_last = out_valid;
+    end
+  end
+
+  always @(posedge core_rst_n) exit_core_watch = 0;
+  always @(posedge egr_rst_n) exit_egr_watch = 0;
+
+  // Words left on every output, so that an egress domain out of reset would send
+  task automatic egress_backlog();
+    for (int k = 0; k < 8; k++) rx_hold[k] = 1;
+    for (int i = 0; i < 32; i++) send(make_packet(flow_for(i % 8, 256), 256));
+    wait_sent(10000.0);
+    core_cycles(300);
+  endtask
+
+  // Shift of 40 edges, the three resets `reset_delay` after scan_en falls, test_mode `exit_phase` after
+  // a scan_clk rising edge, and the resets held 90 ns more. The bus input stays valid throughout, and
+  // every output gets a credit at each shift edge.
+  task automatic exit_after_shift(input realtime reset_delay, input realtime exit_phase);
+    realtime scan_en_fell;
+    scan_step();
+    tm_watch = 1;
+    scan_loaded = 1;
+    scan_en = 1'b1;
+    out_credit = '1;
+    repeat (40) scan_step();
+    scan_en = 1'b0;
+    out_credit = '0;
+    scan_en_fell = $realtime;
+
+    #(reset_delay);
+    core_reset_assert();
+    egr_rst_n = 1'b0;
+    hresetn = 1'b0;
+    for (int k = 0; k < 8; k++) sb.stale_below[k] = sb.sent.size();
+
+    @(posedge scan_clk);
+    while ($realtime + exit_phase < scan_en_fell + 10.0) @(posedge scan_clk);
+    #(exit_phase);
+    $display("exit from test mode at %0.3f ns, %0.1f ns after the resets and %0.1f ns after scan_en", $realtime,
+             $realtime - core_assert, $realtime - scan_en_fell);
+    tm_watch = 0;
+    test_mode = 1'b0;
+    exit_core_last = {in_credit, bus_out_valid};
+    exit_egr_last = out_valid;
+    exit_core_edges = 0;
+    exit_egr_edges = 0;
+    exit_core_watch = 1;
+    exit_egr_watch = 1;
+    set_receivers(64, 500, 1000);
+    for (int k = 0; k < 8; k++) rx_hold[k] = 0;
+    rx_on = 1;
+
+    #90.0;
+    bus_mode = 1;
+    hresetn = 1'b1;
+    #1.3;
+    egr_rst_n = 1'b1;
+    #0.7;
+    core_rst_n = 1'b1;
+    if (exit_core_edges < 90 || exit_egr_edges < 108) begin
+      fail($sformatf("exit check saw %0d core_clk and %0d egr_clk edges in the reset hold", exit_core_edges,
+                     exit_egr_edges));
+    end
+  endtask
+
   task automatic test_test_mode();
     Flow flow;
     int packets_before;
     bit answered;
     bit answer_error;
     logic [31:0] answer_data;
+    bit first_cycle;
+    realtime exit_delay[5] = '{2.0, 2.0, 60.0, 60.0, 31.0};
+    realtime exit_phase[5] = '{0.7, 0.2, 1.9, 1.4, 1.15};
 
     set_receivers(64, 1000, 1000);
     rx_window[0] = 0;
@@ -2286,11 +2753,18 @@ module gotland_lb_tb;
     scan_ahb_waiting(1, HASH_SEED, 32'h2468ACE0);
     scan_hresetn(2);
 
-    // The RTL answers ERROR to an access in the first hclk cycle after hresetn over a capture, which the
-    // interface carries out. The read therefore waits one capture, unless +first_cycle_read is given.
-    if (!$test$plusargs("first_cycle_read")) capture_trigger();
+    // The read waits one capture, unless +first_cycle_read is given. In test mode an access in the first
+    // hclk cycle after hresetn may get ERROR, and a refused read is then made again one capture later.
+    first_cycle = $test$plusargs("first_cycle_read");
+    if (!first_cycle) capture_trigger();
     scan_ahb_address(0, HASH_SEED);
     scan_ahb_answer(answered, answer_error, answer_data);
+    if (answered && answer_error && first_cycle) begin
+      $display("HASH_SEED read in the first hclk cycle after hresetn over captures: ERROR");
+      capture_trigger();
+      scan_ahb_address(0, HASH_SEED);
+      scan_ahb_answer(answered, answer_error, answer_data);
+    end
     if (!answered || answer_error) begin
       fail($sformatf("HASH_SEED read after hresetn over captures: answered %0d, error %0d", answered, answer_error));
     end else if (answer_data != 32'hFFFFFFFF) begin
@@ -2298,6 +2772,16 @@ module gotland_lb_tb;
                      answer_data));
     end
     tm_watch = 0;
+
+    // exits after a shift, with the resets 2 to 60 ns after scan_en and test_mode at several phases
+    foreach (exit_delay[i]) begin
+      if (!test_mode) begin
+        egress_backlog();
+        enter_test_mode();
+      end
+      exit_after_shift(exit_delay[i], exit_phase[i]);
+      function_after_shift();
+    end
   endtask
 
   // TEST SELECTION

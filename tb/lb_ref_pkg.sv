@@ -56,6 +56,7 @@ package lb_ref_pkg;
     bit junk_tail = 1'b0;  // bytes past the end in the last beat carry noise
     logic [63:0] ts = '0;
     bit error_in = 1'b0;
+    bit error_early = 1'b0;  // in_error also high on every beat before the last
     flow_key_t key = '0;
     realtime t_first = 0.0;
     int epoch = 0;
@@ -594,6 +595,20 @@ package lb_ref_pkg;
         end
       end
 
+      // packet cut at the ingress by a core reset, whose first beats a lane had already forwarded
+      if (found == null && misrouted == null && error && bytes == 0) begin
+        for (int i = sent.size() - 1; i >= 0 && i >= open_from - 4000 && found == null; i--) begin
+          Packet p = sent[i];
+          if (p.aborted && p.output_seen < 0 && p.id > last_id[k] && same_prefix(p, words)) begin
+            mask = route.possible(p.key, p.t_first, now);
+            if (mask[k]) begin
+              found = p;
+              cut_short = 1;
+            end
+          end
+        end
+      end
+
       if (found == null) begin
         if (misrouted != null) begin
           mask = route.possible(misrouted.key, misrouted.t_first, now);
@@ -756,6 +771,107 @@ package lb_ref_pkg;
       for (int k = 0; k < 8; k++) begin
         if (in_packet[k]) fail($sformatf("out%0d stopped inside a packet after %0d words", k, assembly[k].size()));
       end
+    endfunction
+  endclass
+
+  // STATUS BITS
+  // Each event is known only as a span of time. A set lasts from its beat at the port until it can
+  // have reached the register, a write from its address phase to its response, and a core reset
+  // from the port falling until the domain is out of reset. A read is judged only where no order of
+  // these spans could change the value it returns.
+  class StickyBit;
+    realtime set_from[$];
+    realtime set_until[$];
+    bit set_sure[$];
+    realtime clear_from[$];
+    realtime clear_until[$];
+    bit clear_sure[$];
+    bit clear_by_reset[$];
+
+    function void set(realtime from_time, realtime until_time, bit sure);
+      set_from.push_back(from_time);
+      set_until.push_back(until_time);
+      set_sure.push_back(sure);
+    endfunction
+
+    function void clear(realtime from_time, realtime until_time, bit sure, bit by_reset);
+      clear_from.push_back(from_time);
+      clear_until.push_back(until_time);
+      clear_sure.push_back(sure);
+      clear_by_reset.push_back(by_reset);
+    endfunction
+
+    // A reset removes every set whose beat came before the reset began, because none is taken in reset.
+    function bit clear_survives(int c, realtime read_until);
+      foreach (set_from[s]) begin
+        if (clear_by_reset[c]) begin
+          if (set_from[s] >= clear_from[c] && set_from[s] <= read_until) return 0;
+        end else if (set_until[s] >= clear_from[c] && set_from[s] <= read_until) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // 1 or 0 where the value is certain, -1 where the read may return either
+    function int expected(realtime read_from, realtime read_until);
+      int latest;
+      bit kept;
+      latest = -1;
+      foreach (set_from[s]) begin
+        if (set_sure[s] && set_until[s] < read_from && (latest < 0 || set_from[s] > set_from[latest])) latest = s;
+      end
+      if (latest >= 0) begin
+        kept = 1;
+        foreach (clear_from[c]) begin
+          if (clear_until[c] >= set_from[latest] && clear_from[c] <= read_until) kept = 0;
+        end
+        if (kept) return 1;
+      end
+      foreach (clear_from[c]) begin
+        if (clear_sure[c] && clear_until[c] < read_from && clear_survives(c, read_until)) return 0;
+      end
+      return -1;
+    endfunction
+  endclass
+
+  // STATUS: bit 0 TS_DECREASE, bit 1 ERROR_SEEN
+  class StatusModel;
+    StickyBit bits[2];
+    realtime latency = 10.0;  // beat at the port to its effect on STATUS, an upper bound
+    logic [63:0] last_ts = '0;
+    bit last_ts_valid = 1'b0;
+
+    function new();
+      foreach (bits[b]) bits[b] = new();
+    endfunction
+
+    function void first_beat(logic [63:0] ts, realtime t);
+      if (last_ts_valid && ts < last_ts) bits[0].set(t, t + latency, 1);
+      last_ts = ts;
+      last_ts_valid = 1;
+    endfunction
+
+    // the beat that the ingress takes as a packet's last one, the 128th of a cut packet included
+    function void last_beat(bit error, realtime t);
+      if (error) bits[1].set(t, t + latency, 1);
+    endfunction
+
+    // a write of value to STATUS, carried out (sure) or perhaps carried out
+    function void write(logic [31:0] value, realtime from_time, realtime until_time, bit sure);
+      foreach (bits[b]) begin
+        if (value[b]) bits[b].clear(from_time, until_time, sure, 0);
+      end
+    endfunction
+
+    // A reset shorter than the stated minimum may leave the domain as it was.
+    function void core_reset(realtime from_time, realtime until_time, bit sure);
+      foreach (bits[b]) bits[b].clear(from_time, until_time, sure, 1);
+      last_ts_valid = 0;
+    endfunction
+
+    function int expected(int b, realtime read_from, realtime read_until);
+      return bits[b].expected(read_from, read_until);
     endfunction
   endclass
 
