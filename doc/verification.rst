@@ -10,18 +10,8 @@ order per output, credits, markers and the watermark. The runs are the
 ``bench`` plusargs in ``design.json``, and ``signoff`` uses the same runs for
 its bench, mutant and coverage checks.
 
-The tree holds release 1.0's testbench, which every later test that holds for
-release 1.0's design has joined. Release 1.1's additions are the patch
-``eco/02_bench.patch``: the model's two ``STATUS`` bits, against which every
-``STATUS`` read of every run is checked, and the directed ERROR_SEEN cases
-(section ERROR_SEEN). ``make eco-tree`` applies it, with the RTL and interface
-patches, to the copy in ``build/eco/tree``, whose design file names the copy's
-files only, so the level ``gotland_lb_eco`` runs its bench, coverage and
-mutants on release 1.1. ``make eco-bench-bad`` runs the copy's
-``+test=registers`` on release 1.0's RTL and requires the bench to fail; it
-fails with ``STATUS reads 00000000, the reference model gives ERROR_SEEN =
-1``. ``make eco-patch-bad`` requires the copy to stop on a bench patch whose
-context is one line off. CI runs both.
+The model's ``STATUS`` has both bits, ``TS_DECREASE`` and ``ERROR_SEEN``, and
+every ``STATUS`` read of every run is checked against it (section ERROR_SEEN).
 
 Coverage
 ========
@@ -133,6 +123,78 @@ exclusion list can be replaced with ``--exclusions``. Two cases in
 
    scripts/coverage.sh --info tests/cases/coverage/low.info \
        --exclusions tests/cases/coverage/no_exclusions.txt --out build/verif/coverage_low
+
+Rate at every packet size
+=========================
+
+``+test=workload`` also sends runs of packets of one size, spread over the eight
+outputs in turn and all into one output, at 32, 64, 256, 512, 1,024, 1,500,
+1,792 and 2,048 bytes. Every receiver gives a credit in every
+egr_clk cycle, and the sender presents a beat in the cycle after each credit
+and keeps a backlog. Each size is counted over 3,000 core cycles after 1,500 of
+warm-up and drains before the next. The run prints the least of the sizes as
+``FIGURE spread_least_beats_per_kcycle`` and
+``FIGURE single_least_beats_per_kcycle``, which sign-off's goals hold to 1,000
+and 500. The run itself does not fail on them, because sign-off reads no figure
+from a run that fails, and every run must pass for the mutant check. One-beat
+packets are not among the sizes.
+
+Beats per 1,000 core cycles, with the lanes that take a packet only once it is
+whole (before) and with the lanes that take it once it is routed (after):
+
+===========  ==============  ==============  =============  =============
+Bytes        Spread, before  Single, before  Spread, after  Single, after
+===========  ==============  ==============  =============  =============
+32 to 512    1000            500             1000           500
+1,024        915             500             1000           500
+1,500        716             500             1000           500
+1,792        552             500             967            500
+2,048        479             479             906            500
+===========  ==============  ==============  =============  =============
+
+The before figures are from a bench that failed the run on each size below
+its bound, run on the RTL of release 1.0 with ``STATUS.ERROR_SEEN``; it failed
+with, among others, ``spread traffic of 1500-byte packets passed 716 beats per
+1000 cycles, at least 1000 wanted``. The goal on the spread figure fails on both
+states of the RTL. After the change it is missed at 1,792 and 2,048 bytes,
+which the holding FIFO's 128 entries cannot carry (the Gotland-LB plan, section
+Ingress credit loop and holding FIFO depth), and that miss is listed. The
+3,000-cycle window gave figures within 5 per 1,000 of a 6,000-cycle window at
+every size on the earlier RTL. The sender presents each beat one cycle after the credit, as section
+Ingress link of the interface requires, in every run.
+
+Exit from test mode
+===================
+
+``+test=test_mode`` ends with five exits from test mode. Each shifts 40
+scan_clk edges, lowers ``scan_en`` 0.5 ns after a scan_clk edge, lowers the
+three resets 2, 2, 60, 60 or 31 ns later and ``test_mode`` 0.7, 0.2, 1.9, 1.4
+or 1.15 ns after a scan_clk edge, and holds the resets for 90 ns more. The bus
+input stays valid, and the last four exits leave words queued on every output
+and give a credit at each shift edge. At every core_clk and egr_clk edge from
+the exit until each reset rises, ``in_credit``, ``bus_out_valid`` and each
+``outK_valid`` may fall but never rise, and they must be low from the third
+edge on. On the RTL whose synchronizers clear only the asynchronous stages,
+every exit fails with ``in_credit rose at core_clk edge 4 after the exit from
+test mode, with core_rst_n low``. A copy whose egress synchronizer does not hold
+its last stage low fails on ``outK_valid``. A copy with ``TABLE_ENTRIES`` at
+512 fails and passes as the default does. These copies were built outside the
+tree and are not among the bench's runs.
+
+``+first_cycle_read`` (not among the runs) accepts ERROR for the read in the
+first hclk cycle after ``hresetn`` over captures, as the first-transfer table of
+the interface allows in test mode, and then requires the read one capture later
+to be answered OKAY.
+
+Core reset and a packet still arriving
+======================================
+
+A lane now forwards a packet's first beats before its last beat arrives, so a
+core reset can end on an output a packet that the ingress never completed. The
+model accepts a packet ended by a flush word when its words are a prefix of
+one that the reset cut at the ingress, and counts it as cut short.
+``+test=core_reset`` sends a 1,600-byte packet to out2 and resets the core
+after 20 of its words have left, which is such a case.
 
 Mutants
 =======
