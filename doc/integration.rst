@@ -10,51 +10,33 @@ AHB-Lite, clocks, resets and test on the south edge. Pin positions and the
 outline are given in the Gotland-LB plan, section Floorplan, and the ports in
 the Gotland-LB interface.
 
-Release 1.1
+This layout
 ===========
 
-Release 1.1 adds one register bit, ``STATUS.ERROR_SEEN`` (bit 1), set when
-the ingress takes a packet's last beat with the error flag and cleared by
-writing 1 to it (Gotland-LB interface, section Register map). It is carried
-into release 1.0's layout by a functional ECO with the placement frozen, so
-for integration:
+The present layout is a new run of the whole flow (run r16) on the RTL that
+holds ``STATUS.ERROR_SEEN`` (bit 1), the lanes that take a packet once it is
+routed, and reset synchronizers that keep a domain in reset across the exit
+from test mode while its reset port is low. For integration:
 
-- No port, pin shape, outline, clock or constraint changes. Sign-off's frozen
-  check holds pins, outline, placement and clock tree to release 1.0's
-  database; the only changes it allows are the two new flops on core clock
-  leaves. The ECO adds 11 cells and removes none.
-- The LEF abstract is unchanged: run r12's equals release 1.0's, rebuilt from
-  the base database, line for line.
-- The Liberty views change in area (+1.373 um2) and by at most 0.06 ps in any
-  arc value, compared at func SS with a view of the base written by the same
-  script. No arc is added or removed.
-- Core scan chain 5 grows by two flops, to 1,230. Pattern generation needs the
-  new chain file and netlist.
-- The views to replace are the netlist, the GDS, the SPEF, the Liberty views
-  and the chain file. The SDC files do not change. The LEF may stay.
-- The committed LEF, Liberty views and scan chain table are release 1.1's and
-  are in ``views/``, where the release 1.1 level's rebuilt check holds them to
-  a fresh ``make eco-views`` in ``build/views_eco``.
-
-The tree keeps both releases. ``rtl/``, the flow and the constraints are
-release 1.0's as released, and ``make`` builds its database in place, which
-``signoff/gotland_lb.toml`` judges. Release 1.1 is the patch set in ``eco/``,
-which make applies to a copy under ``build/eco/tree``, and the ECO stage on
-release 1.0's database (``make patch``), judged by
-``signoff/gotland_lb_eco.toml``. Release 1.0 is signed off. Release 1.1 is not,
-for one open equiv point that the command cannot decide (README, section
-Status). Every figure below is release 1.0's.
+- The ports, pin positions, outline, clocks, supplies and modes are those of
+  the earlier layouts. Every hand-off view is new: netlist, GDS, SPEF, LEF,
+  Liberty views and scan chain file.
+- Shift mode now times ``scan_en`` and ``test_mode`` against scan_clk, with the
+  tester's window of 0 to 2 ns after a scan_clk rising edge. The shift SDC
+  therefore gives both an input delay where it used to hold them by case
+  analysis. The test program must keep that window.
+- An output can begin a packet before its last beat has arrived. A core reset
+  that cuts such a packet at the ingress ends it on the output with a flush
+  word, as for any packet in progress (Gotland-LB interface, section Resets).
 
 Hand-off views
 ==============
 
-``make views`` writes release 1.0's views into ``build/views`` from its
-handed-off database, and ``make views-check`` reads them back. ``make
-eco-views`` and ``make eco-views-check`` do the same for release 1.1 in
-``build/views_eco``, and ``make eco-views-commit`` copies its LEF, Liberty
-views and chain table into ``views/``. The files in ``views/`` are generated
-that way and are not edited by hand. The committed ones are run r14's, which
-equal r13's and r15's byte for byte.
+``make views`` writes the views into ``build/views`` from the handed-off
+database, and ``make views-check`` reads them back. ``make views-commit``
+copies the LEF, Liberty views and chain table into ``views/``, where sign-off's
+rebuilt check holds them to a fresh build. The files in ``views/`` are generated
+that way and are not edited by hand.
 
 ===============================  ===================================================
 File                             Content

@@ -39,8 +39,9 @@ Data flow
   address. The parser keeps the first six beats (96 bytes) of a packet, and the
   hash and table turn its five-tuple into an output number.
 - The descriptor FIFO (32 entries, flops) holds each packet's output, start
-  address and timestamp until a lane takes it, once the packet is whole in the
-  holding FIFO. The timestamps give the watermark W.
+  address and timestamp until a lane takes it. A lane takes a packet as soon as
+  it is routed and reads its beats as they arrive, so a packet waits in the
+  holding FIFO only until it is hashed. The timestamps give the watermark W.
 - Two lanes copy packets into the output queues, one 64-bit word per cycle
   each.
 - Each queue is one macro, written on core_clk and read on egr_clk, with the
@@ -84,9 +85,12 @@ scan_clk    10.000 ns  test controller                   shift, capture  every d
 
 Setup uncertainty is 30 ps for core_clk and hclk, 25 ps for egr_clk and 200 ps
 for scan_clk. Hold uncertainty is 10 ps. The SDC creates only these four clocks,
-on their ports, and selects the mode by case analysis on ``test_mode`` and
-``scan_en`` (func 0 and 0, shift 1 and 1, capture 1 and 0). Core and egress are
-timed apart in capture.
+on their ports. ``func`` holds ``test_mode`` and ``scan_en`` at 0 by case
+analysis and ``capture`` at 1 and 0. ``shift`` holds the PLL clocks and hclk at
+0 instead and times ``test_mode`` and ``scan_en`` as inputs against scan_clk,
+with the test controller's window of 0 to 2 ns after a rising edge, at every SE
+pin, clock gate enable, OCC scan gate and reset synchronizer. Core and egress
+are timed apart in capture.
 
 OCC
 ---
@@ -241,28 +245,46 @@ Ingress credit loop and holding FIFO depth
 
 An entry freed by a lane read comes back as a beat after about five cycles:
 free count update, credit register, the sender's reply, input register, write.
-With a sender that sends on the cycle after a credit, about five entries are
-always in that loop at full rate.
+The free pointer itself trails the lane's read by three registers. With a
+sender that sends on the cycle after a credit, about eight entries are always
+in that loop at full rate.
 
-For 256-byte packets spread over the outputs, let S be the cycles from a
-packet's first beat at ingress to its first lane read (the packet must be
-whole, then parsed, hashed and looked up, so S is at least 16). Space is freed
-behind the oldest unfinished packet's read position, which trails the arrivals
-by at most S + 16 beats. The FIFO then holds at most S + 16 + 5 entries, so its
-128 entries sustain full rate for any S up to about 107 cycles. The parser,
-hash and table need a small fraction of that.
+Let S be the cycles from a packet's first beat at ingress to its first lane
+read. The parser waits for six beats (or the last beat), and the parse, hash
+and table stages, the routed flag, the window snapshot and the lane's next
+slot add about 13 cycles, so S is about 18. A lane reads B beats in 2B cycles
+and never waits for the ingress, which writes twice as fast.
 
-The descriptor FIFO needs one entry per packet between first beat and lane
-start. Ingress grants a credit only when a descriptor entry is free as well, so
-a run of one-beat packets slows ingress instead of overflowing it.
+- Into one output, the lane that holds the output reads its packets back to
+  back, and the ingress follows it at one beat per two cycles. The FIFO fills
+  and stays full, which costs nothing, so 500 beats per 1,000 cycles hold for
+  every size up to the 128-beat cut.
+- Spread over the outputs, packet n starts at nB and is read from nB + S to
+  nB + S + 2B by one lane, while the other lane reads packet n + 1. Space is
+  freed behind the older packet's read position. Just before packet n ends, the
+  FIFO holds the last beats of packet n and all that has arrived since, which
+  is B + S beats, plus the eight in the credit loop. Full rate therefore needs
+  B + S + 8 <= 128, that is packets of up to about 102 beats (1,630 bytes).
+  Longer packets stall the ingress for the difference at every packet, and both
+  lanes then idle for part of each packet.
+
+A holding FIFO of two 128x64 macros therefore carries one beat per cycle spread
+over the outputs for packets of up to about 1,630 bytes, which covers
+1,500-byte frames, but not for 2,048-byte packets. Those would need about 154
+entries. The workload run measures the rate at each size (section Bench
+figures).
+
+The descriptor FIFO needs one entry per packet between first beat and retire.
+Ingress grants a credit only when a descriptor entry is free as well, so a run
+of one-beat packets slows ingress instead of overflowing it.
 
 Packet length limit
 -------------------
 
-A packet is forwarded only when it is whole in the 128-beat holding FIFO, so a
-longer packet could never be forwarded. Packets are therefore cut at 128 beats
-(2,048 bytes, 256 output words). Every standard Ethernet frame fits. The cut
-rule is given in the Gotland-LB interface, section Ingress link.
+Packets are cut at 128 beats (2,048 bytes, 256 output words), the depth of the
+holding FIFO, so that every packet lies within one lap of the FIFO and its start
+and end positions are unique. Every standard Ethernet frame fits. The cut rule
+is given in the Gotland-LB interface, section Ingress link.
 
 Output queues and the credit figure
 -----------------------------------
@@ -309,7 +331,9 @@ Bench figures
 
 The workload run prints ``FIGURE spread_beats_per_kcycle`` (256-byte packets in
 turn to all outputs, at least 1,000), ``FIGURE single_beats_per_kcycle`` (all to
-one output, at least 500), ``FIGURE bus_latency_cycles`` (exactly 2) and
+one output, at least 500), ``FIGURE spread_least_beats_per_kcycle`` and
+``FIGURE single_least_beats_per_kcycle`` (the least of runs of one packet size
+from 32 to 2,048 bytes, against the same bounds), ``FIGURE bus_latency_cycles`` (exactly 2) and
 ``FIGURE credit_to_beat_cycles`` (largest seen, at most 6). It also gives the
 activity for power. The random run prints ``FIGURE random_beats_per_kcycle``,
 which the README reports against 1,000.

@@ -61,7 +61,7 @@ Results
 -------
 
 The figures below are from ``scripts/coverage.sh`` on the twelve runs of
-``design.json``, with the exclusions applied.
+``design.json``, with the exclusions applied, in CI on a clean clone at 9db93a2.
 
 =======================  ===========  ======  ============  ======
 File                     Lines        %       Branches      %
@@ -70,7 +70,7 @@ File                     Lines        %       Branches      %
 ``lb_ahb_slave.sv``      63/63        100.0   18/18         100.0
 ``lb_bus_pipe.sv``       11/11        100.0   2/2           100.0
 ``lb_clock_mux.sv``      10/10        100.0   4/4           100.0
-``lb_distributor.sv``    280/280      100.0   135/135       100.0
+``lb_distributor.sv``    331/331      100.0   151/151       100.0
 ``lb_hash.sv``           53/53        100.0   28/28         100.0
 ``lb_hold_fifo.sv``      11/11        100.0   10/10         100.0
 ``lb_ingress.sv``        55/55        100.0   23/23         100.0
@@ -79,14 +79,13 @@ File                     Lines        %       Branches      %
 ``lb_out_queue.sv``      211/211      100.0   82/82         100.0
 ``lb_parser.sv``         103/103      100.0   34/34         100.0
 ``lb_regs.sv``           81/81        100.0   34/34         100.0
-``lb_reset_sync.sv``     8/8          100.0   2/2           100.0
+``lb_reset_sync.sv``     11/11        100.0   4/4           100.0
 ``lb_sync.sv``           3/3          100.0   6/6           100.0
 ``lb_table.sv``          24/24        100.0   10/10         100.0
-Total                    955/955      100.0   408/408       100.0
+Total                    1009/1009    100.0   426/426       100.0
 =======================  ===========  ======  ============  ======
 
-Without the exclusions the totals are 955 of 972 lines (98.3%) and 408 of 420
-branches (97.1%). ``lb_clock_gate.sv`` and ``lb_ram_1r1w.sv`` hold only cell
+The exclusions take out 17 lines. ``lb_clock_gate.sv`` and ``lb_ram_1r1w.sv`` hold only cell
 and macro instances, so they have no coverage points.
 
 Every counted line and branch is reached. The arm of ``free_pos`` in
@@ -265,7 +264,13 @@ excludes, so we wrote no test for them:
 
 On the release 1.1 RTL, with the cases of section ERROR_SEEN, the same command
 again catches 28 of 30 and 19 of 20, and the survivors are still 5, 12 and 92.
-None of the 50 drawn mutants lies in the new logic.
+None of the 50 drawn mutants lies in the new logic. On the present RTL, with
+the lanes that take a packet once it is routed and the synchronizers whose plain
+stages a low port clears in test mode, the command (CI on a clean clone at
+9db93a2) catches 28 of 30 and 19 of 20, and the survivors are 5, 12 and 93.
+Mutant 93 holds ``release_stage[0]`` of OCC B's synchronizer at 0, which holds
+the controller of OCC B in reset in function mode, the change that 92 made
+before, so the reading above covers it.
 
 Seeds 1 and 3
 -------------
