@@ -59,12 +59,13 @@ to = ["scan_out"]
 reason = "scan_out is read only in shift mode, where every chain is on scan_clk"
 
 # In test mode the reset synchronizers are bypassed, so each port reset drives its domain reset
-# directly. The tester changes the resets only between capture bursts.
+# directly. The tester changes the resets only between capture bursts and holds them high through
+# every shift. Shift mode leaves test_mode free, so the bypass shows there too.
 [[crossing]]
 scheme = "other"
-modes = ["capture"]
+modes = ["capture", "shift"]
 from = ["core_rst_n", "egr_rst_n", "hresetn"]
-reason = "test-mode reset bypass; resets are held steady through each capture burst"
+reason = "test-mode reset bypass; resets are held steady through each capture burst and high through every shift"
 
 [[crossing]]
 scheme = "reset"
