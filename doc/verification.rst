@@ -449,8 +449,8 @@ The unchanged RTL passes. ``signoff run signoff/gotland_lb.toml --only bench
 design's instance, the four clocks and the reset) in 183 s. ``make eco-tree``
 followed by ``signoff run signoff/gotland_lb_eco.toml --only lock,design,bench
 -j 4 --out build/signoff/eco-bench`` passed design (14 of 14) and bench (18 of
-18, 276 s). Its lock check was N/A, because the work tree it ran in has no
-``../shared/lock`` beside it, so the lock was not compared.
+18, 276 s). Its lock check was N/A, because the work tree it ran in had no
+locked copy beside it, so the lock was not compared.
 
 For the mutant we took the mutated design that ``signoff run
 signoff/gotland_lb_eco.toml --only mutants --seed 2 -j 3 --out
