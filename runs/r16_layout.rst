@@ -26,7 +26,7 @@ Global routing                 16:51:55  no overflow, 876,884 um (r15: 866,543)
 Detailed routing               19:29:05  2 h 37 min; 21,891 / 2,611 / 1,768 / 74 / 10 / 10 / 0
 Fill and final report          19:30:35
 Post-route repair passes       19:50     53 flavour swaps in func, none in capture and shift
-Rerouting of the changed nets  running   not finished when this record was written (20:35)
+Rerouting of the changed nets  stopped   stopped at 20:39 in the router's first pass, unfinished
 =============================  ========  ====================================================
 
 Times are the files' stamps in the build folder (UTC). Detailed routing took
@@ -57,7 +57,9 @@ Sign-off
 ========
 
 Sign-off's full run on the handed-off database was not made: the rerouting of
-the repair's changed nets had not ended at 20:35. Run on the database before the
+the repair's changed nets had not ended at 20:39, when the run was stopped to
+free the machine for CI before the landing. The handed-off database therefore
+does not exist yet; ``make eco`` rebuilds from the routed database. Run on the database before the
 post-route repair (``signoff run signoff/gotland_lb.toml -D layout=base --only
 structure,crossings,equiv,rtl,gatesim``), structure passed 7 of 7, equiv 6 of
 6, rtl 7 of 7 and gatesim 24 of 24 (every bench run on the synthesized and the

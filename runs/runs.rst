@@ -26,7 +26,7 @@ r12    f242d5f  signoff OPEN  +51.7 ps SS   +51.7 ps SS    0.0 ps    +0.9 ps    
 r13    427863b  signoff OPEN  +51.7 ps SS   +51.7 ps SS    0.0 ps    +0.9 ps    0           0        release 1.1 release run; equal to r12; --release FAIL on equiv
 r14    e9384f4  signoff       +25.1 ps SS   +25.1 ps SS    0.0 ps    +0.9 ps    0           0        1.0 in place: PASS, equal to r10; 1.1.1: equal to r13, OPEN, --release FAIL on equiv
 r15    ba2fc1f  signoff       +25.1 ps SS   +25.1 ps SS    0.0 ps    +0.9 ps    0           0        one make signoff; 1.0 PASS, equal to r10; 1.1.1 equal to r14, OPEN on equiv
-r16    c07430f  ECO, running  +24.5 ps WC   +24.5 ps WC    0.0 ps    +3.0 ps    0           0        repairs laid out afresh; route 2 h 37 min; sign-off not run
+r16    c07430f  ECO, stopped  +24.5 ps WC   +24.5 ps WC    0.0 ps    +3.0 ps    0           0        repairs laid out afresh; route 2 h 37 min; sign-off not run
 =====  =======  ============  ============  =============  ========  =========  ==========  ======  =====================================
 
 WNS and hold in the flow columns are the flow's own repair figures over both corners at once

@@ -14,8 +14,9 @@ in the modes `func`, `shift` and `capture`.
 ## Status
 
 **The present layout is not signed off.** Run r16 laid it out from the repaired RTL through
-detailed routing with 0 violations, and its post-route repair left setup at +24.5 ps and hold at
-+3.0 ps at the flow's corners. The full sign-off run on the handed-off database, its own checks
+detailed routing with 0 violations, and its post-route repair passes left setup at +24.5 ps and
+hold at +3.0 ps at the flow's corners. The rerouting of the nets that those passes changed was
+stopped unfinished, so the handed-off database has not been written. The full sign-off run on the handed-off database, its own checks
 and its views have not been run yet. On the routed database before the post-route repair, sign-off's
 structure, equiv, rtl, gatesim and crossings checks pass (crossings once shift mode's reset bypass
 is listed). The locked goal on the least spread rate is missed at 2,048 and 1,792 bytes (906 and 967
