@@ -10,7 +10,7 @@ export TMPDIR := /tmp
 
 .PHONY: help model bench ci-bench coverage coverage-bad early check-floorplan check-floorplan-bad selftest \
 	scan-shift slvt scan-mux-proof ci ci-flow final-checks signoff final-four-state final-occ-sim final-scan-shift \
-	final-slvt final-clock-tree final-gray-spread final-floorplan
+	final-slvt final-clock-tree final-scan-enable final-scan-enable-bad final-gray-spread final-floorplan
 
 help:
 	@echo "make bench | coverage | synth | floorplan | place | place-check | early | check-floorplan"
@@ -112,6 +112,21 @@ final-clock-tree: eco
 	    $(OPENROAD) scripts/clock_tree.tcl || status=1; \
 	done; done; exit $${status:-0}
 
+# scan_en and test_mode in shift mode, from their ports, at SS and FF
+final-scan-enable: eco
+	for corner in SS FF; do \
+	  CORNER=$$corner DESIGN=$(CHECK_ODB) SPEF=$(CHECK_SPEF) OUT=$(CHECKS)/scan_enable_final \
+	    $(OPENROAD) scripts/scan_enable_timing.tcl || status=1; \
+	done; exit $${status:-0}
+
+# With scan_en and test_mode held by case analysis, as shift mode had them before, the same check
+# finds no path from either port and must fail.
+final-scan-enable-bad: eco
+	mkdir -p $(BUILD)/logs
+	! CORNER=SS DESIGN=$(CHECK_ODB) SPEF=$(CHECK_SPEF) SDC=tests/cases/scan_enable/shift_held.sdc \
+	  OUT=$(CHECKS)/scan_enable_held $(OPENROAD) scripts/scan_enable_timing.tcl > $(BUILD)/logs/scan_enable_held.log 2>&1
+	grep -q "FAIL scan_en/inputs   0 of" $(BUILD)/logs/scan_enable_held.log
+
 final-gray-spread: eco
 	DESIGN=$(CHECK_ODB) SPEF=$(CHECK_SPEF) OUT=$(CHECKS)/gray_spread_final $(OPENROAD) scripts/gray_spread.tcl
 
@@ -125,7 +140,7 @@ final-synth-four-state: synth
 final-synth-occ-sim: synth
 	scripts/occ_sim.sh $(CHECK_SYNTH) $(CHECKS)/occ_synth
 
-FINAL_CHECKS = final-four-state final-occ-sim final-scan-shift final-slvt final-clock-tree final-gray-spread \
+FINAL_CHECKS = final-four-state final-occ-sim final-scan-shift final-slvt final-clock-tree final-scan-enable final-scan-enable-bad final-gray-spread \
 	final-floorplan final-synth-four-state final-synth-occ-sim scan-mux-proof
 
 .PHONY: final-synth-four-state final-synth-occ-sim

@@ -11,7 +11,8 @@ F1 and F2 were found later by our netlist simulations. E1 to E4 come from a
 review of the release 1.1 change (STATUS.ERROR_SEEN by a functional ECO), and
 G1 to G5 from a review of release 1.1's form in the tree (release 1.0's files
 kept, the change as patches in ``eco/``, its own level ``gotland_lb_eco``),
-where that review numbers them F1 to F5. Every fix below is
+where that review numbers them F1 to F5. That form has since left the build
+for one level with ERROR_SEEN in the RTL, and G1 to G5 give both. Every fix below is
 in the Gotland-LB plan and the Gotland-LB interface.
 
 The last column names the runs that cover each case:
@@ -169,25 +170,25 @@ Entries that needed a clock tree or routing name the run that measured them.
    * - G1
      - high
      - CI checked only release 1.0's level. A later test in the 1.0 bench can make the bench patch in ``eco/`` fail to apply, or apply with fuzz at a shifted place, and CI still passes without the ERROR_SEEN cases or the ECO's mutants.
-     - ``scripts/eco_tree.sh`` applies ``eco/*.patch`` with no fuzz and stops on a failed hunk. CI makes the copy first, then runs the ECO level's bench, mutants and coverage beside release 1.0's bench.
-     - ``make eco-patch-bad`` in CI (a bench patch one context line off stops the copy). ``.ci/run`` on a clone whose bench had one edited line in the patch's first hunk stopped at ``make eco-tree`` in 3 s with exit 2 (``eco/02_bench.patch does not apply with no fuzz``)
+     - At the time, ``scripts/eco_tree.sh`` applied ``eco/*.patch`` with no fuzz and CI ran the ECO level's bench, mutants and coverage. ERROR_SEEN is now in ``rtl/`` and its cases in ``tb/``, so there is one level and no patch to apply.
+     - CI runs the ERROR_SEEN cases of ``+test=registers`` and the mutants on the one level (bench 18 of 18 at 9db93a2). At 3b26627, ``make eco-patch-bad`` in CI, and ``.ci/run`` on a clone whose bench had one edited line in the patch's first hunk stopped at ``make eco-tree`` (``eco/02_bench.patch does not apply with no fuzz``)
    * - G2
      - high
      - A patched design file that still lists ``rtl/`` and ``tb/`` makes the ECO level's bench, coverage and mutants test release 1.0, and they pass.
-     - ``scripts/eco_design.py`` moves every path of the design file into the copy and fails on a path that is not there or still names the tree.
-     - ``make eco-bench-bad`` in CI: the copy without the RTL patch, run on ``+test=registers``, fails (``STATUS reads 00000000, the reference model gives ERROR_SEEN = 1``)
+     - At the time, ``scripts/eco_design.py`` moved every path of the design file into the copy. With ERROR_SEEN in ``rtl/`` the design file names the tree itself, and no copy is made.
+     - ``+test=registers`` reads STATUS against the reference model. At 3b26627, ``make eco-bench-bad`` ran it on RTL without ERROR_SEEN, and it failed (``STATUS reads 00000000, the reference model gives ERROR_SEEN = 1``)
    * - G3
      - high
      - runs/signoff.csv held release 1.1's figures under ``gotland_lb``, so release 1.0's record check fails, and the ECO level had no rows.
-     - runs/signoff.csv holds release 1.0's rows as r10 recorded them. ``make signoff`` records the ECO level once and never records release 1.0's level.
-     - Run r14: release 1.0's runs with and without ``--release`` passed record 20 of 20 against r10's rows, ``--record`` of the ECO level wrote its 18 rows beside them, and its ``--release`` run then compared them (runs/r14_release.rst); run r15 did the same, and its ``--record`` left runs/signoff.csv byte for byte as committed (runs/r15_release.rst)
+     - At the time, runs/signoff.csv held release 1.0's rows as r10 recorded them and ``make signoff`` recorded only the ECO level. With one level, ``make signoff`` records ``gotland_lb`` and then holds its ``--release`` run to those rows.
+     - Runs r14 and r15 for the two levels (runs/r15_release.rst). For the one level, the record and release runs of r16 (runs/r16_layout.rst)
    * - G4
      - high
      - Nothing held the in-place 1.0 build to 8fa44db, so an edit to a file that both release 1.0's repair and the ECO read would move the base and the ``[frozen]`` start together.
-     - The lock holds release 1.0's RTL, its database-building flow files, its constraints and ``signoff/gotland_lb.toml``. The ECO's scripts are files of their own.
-     - Run r14: the lock check passed on both levels (53 locked files), and the in-place base equals r10's router violations by iteration (21,720 / 2,649 / 1,608 / 43 / 2 / 2 / 0), its 94 flavour swaps and every sign-off figure but the workload's power; run r15, one ``make signoff`` from a clean checkout, gave the same
+     - At the time, the lock held release 1.0's RTL, flow files, constraints and ``signoff/gotland_lb.toml``. The present layout is a new run of the whole flow, so there is no base to hold, and the lock holds the limits files and the pending list only.
+     - Runs r14 and r15 (r10's router violations by iteration, swaps and sign-off figures). The lock check in CI at every landing
    * - G5
      - medium
      - Both levels built their views into ``build/views``, so the ECO's rebuilt check passed on whichever level ran last, and integration could get release 1.0's chain table.
-     - Release 1.1's views are built into ``build/views_eco``, which the ECO level's ``[[rebuilt]]`` names, and its chain table is committed and held with them.
-     - Run r14: the ECO level's rebuilt check passed 10 of 10 against ``build/views_eco``; the committed ``views/gotland_lb_scan_chains.txt`` (chain 5 at 1,230) is held by an 11th entry, which passed against r14's build; run r15's rebuilt check passed 11 of 11, and ``cmp`` found its ``build/views_eco`` equal to ``views/``
+     - At the time, release 1.1's views were built into ``build/views_eco``. With one level, ``make views`` builds into ``build/views`` and ``[[rebuilt]]`` compares ``views/`` with it, chain table included.
+     - Run r15's rebuilt check (11 of 11 against ``build/views_eco``). For the one level, the rebuilt check of r16's sign-off run

@@ -697,10 +697,12 @@ Timing exceptions
 
 Every exception in ``constraints/`` carries its reason in a comment beside it.
 Sign-off's exceptions check names one that it cannot prove itself, a false path
-inside one clock: in shift mode, hold checks from registers to the D pins of the
-SDFH scan flops are dropped (``constraints/shift.sdc``, section Functional
-inputs), because scan_en holds every scan flop on its SI input. It stands on two
-facts, each shown by a run:
+inside one clock: in shift mode, hold checks from registers and from the
+``test_mode`` port to the D pins of the SDFH scan flops are dropped
+(``constraints/shift.sdc``, section Functional inputs), because scan_en holds
+every scan flop on its SI input. ``test_mode`` reaches D pins through the
+domain resets, and ``scan_en`` itself is timed at every SE pin in the same
+mode. The exception stands on two facts, each shown by a run:
 
 - The cell. ``scripts/scan_mux_proof.py`` reads the flip-flop group of every
   SDFH cell in the kit's sequential Liberty files (LVT, RVT and SLVT at SS, TT
@@ -717,25 +719,15 @@ facts, each shown by a run:
   a shift. The instance count was read once from that database; no check of
   the flow repeats it.
 
-Register inputs timed in no mode
---------------------------------
+Resets of the hclk mux's scan_clk stages
+----------------------------------------
 
-Sign-off's constrained check notes two register inputs that no mode times: the
-reset pins of the hclk mux's scan_clk-side select stages,
-``u_hclk_mux.clk1_stage[0]`` and ``[1]``. Their reset is ``hresetn`` or
-``test_mode``, and they are clocked on the falling edge of scan_clk. In
-``func`` the reset follows ``hresetn``, but scan_clk is stopped, so the stages
-have no clock. In ``shift`` and ``capture`` ``test_mode`` is high, which holds
-the reset inactive. The reset is released with scan_clk running only when
-``test_mode`` rises with ``hresetn`` low, on entry into test mode, and every
-mode holds ``test_mode`` constant, so no constraint of these modes can time it.
-
-The release needs no timing check, because it cannot change the stages' state.
-They are cleared to 0, and at every release their D input is 0 as well. In
-function mode the input is gated by ``test_mode``, which is low. At the entry
-the hclk side's stages are still set until two hclk falling edges after the
-release, and they hold the first stage's input at 0. The entry rule of the
-Gotland-LB interface, section Test mode, also has ``test_mode`` rise within
-2 ns after a scan_clk rising edge, 3 ns ahead of the falling edge that the
-stages use. We checked in STA at SS on release 1.0's database that no mode has
-a recovery or removal path to these pins.
+The reset pins of the hclk mux's scan_clk-side select stages,
+``u_hclk_mux.clk1_stage[0]`` and ``[1]``, follow ``hresetn`` or ``test_mode``,
+and the stages are clocked on the falling edge of scan_clk. In ``func``
+scan_clk is stopped, so the stages have no clock. In ``shift`` ``test_mode`` is
+timed as an input against scan_clk (0 to 2 ns after a rising edge), so its
+recovery and removal at these pins are checked there. ``hresetn`` is bounded by
+its set_max_delay alone, as in every mode. Sign-off's constrained check on run
+r16's placed database named no register input that no mode times, where it had
+named these two pins while every mode held ``test_mode`` by case analysis.

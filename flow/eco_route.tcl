@@ -54,6 +54,7 @@ for {set attempt 1} {[llength $nets] > 0} {incr attempt} {
   if {$attempt == 3 || [llength $pins] == 0} {
     error $message
   }
+  set blocked {}
   foreach {match pin} $pins {
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
@@ -62,7 +63,14 @@ for {set attempt 1} {[llength $nets] > 0} {incr attempt} {
       error "eco: DRT-1231 names $pin, which is not in the database"
     }
     eco_unroute [$iterm getNet]
+    lappend blocked [[$iterm getNet] getName]
   }
+
+  # Keep the named nets with the changed ones, so that a rerun of this step unroutes them first
+  # and does not meet the same pins again after half an hour.
+  set stream [open $::env(ECO_NETS) a]
+  puts $stream [join [lsort -unique $blocked] \n]
+  close $stream
   puts "eco: DRT-1231 on [expr {[llength $pins] / 2}] pins, their nets unrouted, attempt [expr {$attempt + 1}]"
 }
 

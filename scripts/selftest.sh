@@ -109,6 +109,19 @@ expect fail gray_spread_pointers "$out/gray_spread_pointers/gray_spread.result" 
   env DESIGN="$out/gray_spread_even/gray_spread_case.def" SDC="$out/gray_spread_even/gray_spread_case.sdc" \
   OUT="$out/gray_spread_pointers" $openroad_run "$project/scripts/gray_spread.tcl"
 
+# SCAN ENABLE TIMING
+# scan_en and test_mode timed as inputs pass; held by case analysis, or changing 300 ps ahead of
+# the scan_clk edge, they fail.
+python3 "$cases/scan_enable/make_case.py" "$out/scan_enable_timed"
+python3 "$cases/scan_enable/make_case.py" "$out/scan_enable_held" --held
+python3 "$cases/scan_enable/make_case.py" "$out/scan_enable_early" --earliest -300
+for name in timed held early; do
+  due=$([[ $name == timed ]] && echo pass || echo fail)
+  expect "$due" scan_enable_$name "$out/scan_enable_$name/scan_enable_timing_SS.result" \
+    env DESIGN="$out/scan_enable_$name/scan_enable_case.def" SDC="$out/scan_enable_$name/scan_enable_case.sdc" \
+    OUT="$out/scan_enable_$name" $openroad_run "$project/scripts/scan_enable_timing.tcl"
+done
+
 # SCAN MUX PROOF
 # The kit's scan flops pass; a flop whose D reaches the state with SE at 1, an expression that
 # does not parse and a missing file fail.
