@@ -635,8 +635,10 @@ checked with ``make model``, outside CI.
 
 Both check ownership, data, order and deadlock. Seven checked runs, with and
 without resets, markers, queue closes and egress resets too short for the core
-to see, passed with no error, between 1.0 and 14 million states and at most
-123 s each. Each decision that the models forced has a broken variant that must
+to see, passed with no error, between 1.3 and 17.9 million states and at most
+196 s each on three threads. A lane may take a packet whose words are still
+arriving, and both models stop if it reads a word before it is written or
+reads past the packet's end. Each decision that the models forced has a broken variant that must
 stop with its expected error, for example the write side adopting a pointer, a
 marker compared with the read pointer (R10), a marker replaced on the egress
 side (C1), tags that wrap at the queue depth (C2), and a read side that adopts

@@ -136,6 +136,11 @@ broken_marker_overwrites_prefetch_SET      := CORE_RESETS=0 EGRESS_RESETS=0 MARK
 broken_marker_overwrites_prefetch_DEADLOCK := stuck
 broken_marker_overwrites_prefetch_EXPECT   := invariant "no packet lost once the queues drain" failed
 
+broken_read_ahead_of_ingress_MODEL    := lb_messages
+broken_read_ahead_of_ingress_SET      := PACKETS=2 MARKERS=0 CORE_RESETS=0 EGRESS_RESETS=0 READ_AHEAD_OF_INGRESS=true
+broken_read_ahead_of_ingress_DEADLOCK := stuck
+broken_read_ahead_of_ingress_EXPECT   := word read from the holding FIFO before it was written
+
 broken_free_after_bank0_MODEL  := lb_pipeline
 broken_free_after_bank0_SET    := MARKERS=0 CLOSES=0 FREE_AFTER_BANK0=true
 broken_free_after_bank0_EXPECT := holding FIFO entry overwritten before it was read
@@ -161,6 +166,22 @@ broken_idle_lane_never_selects_SET    := PACKETS=3 MARKERS=0 IDLE_LANE_NEVER_SEL
 broken_idle_lane_never_selects_COVERS := no
 broken_idle_lane_never_selects_EXPECT := liveness property "pipeline and queues drain" violated
 
+broken_written_ignored_MODEL  := lb_pipeline
+broken_written_ignored_SET    := PACKETS=3 MARKERS=0 CLOSES=0 WRITTEN_IGNORED=true
+broken_written_ignored_EXPECT := holding FIFO read before its beat was written
+
+broken_take_misses_close_MODEL  := lb_pipeline
+broken_take_misses_close_SET    := PACKETS=3 MARKERS=0 CLOSES=0 TAKE_MISSES_CLOSE=true
+broken_take_misses_close_EXPECT := lane read past the end of its packet
+
+broken_take_misses_last_close_MODEL  := lb_pipeline
+broken_take_misses_last_close_SET    := PACKETS=3 MARKERS=0 CLOSES=0 TAKE_MISSES_LAST_CLOSE=true
+broken_take_misses_last_close_EXPECT := lane read past the end of its packet
+
+broken_late_close_missed_MODEL  := lb_pipeline
+broken_late_close_missed_SET    := PACKETS=3 MARKERS=0 CLOSES=0 LATE_CLOSE_MISSED=true
+broken_late_close_missed_EXPECT := lane read past the end of its packet
+
 BROKEN := broken_write_side_adopts broken_read_before_flush broken_short_quiet \
           broken_request_before_stop broken_ack_before_settle broken_flush_ack_cleared \
           broken_flush_requested_kept broken_egress_down_ignored \
@@ -169,8 +190,11 @@ BROKEN := broken_write_side_adopts broken_read_before_flush broken_short_quiet \
           broken_reached_by_equality broken_reached_by_equality_live \
           broken_marker_read_pointer broken_messages_tag_wrap \
           broken_watermark_skips_lanes broken_marker_overwrites_prefetch \
+          broken_read_ahead_of_ingress \
           broken_free_after_bank0 broken_watermark_at_issue broken_drop_not_latched \
-          broken_ignore_other_lane broken_pipeline_tag_wrap broken_idle_lane_never_selects
+          broken_ignore_other_lane broken_pipeline_tag_wrap broken_idle_lane_never_selects \
+          broken_written_ignored broken_take_misses_close broken_take_misses_last_close \
+          broken_late_close_missed
 
 # TARGETS
 .PHONY: all checked broken summary clean FORCE
@@ -200,7 +224,7 @@ $(BUILD)/%.m: $$($$*_MODEL).m Makefile | $(BUILD)
 	  grep -q "^  $${setting%%=*}: $${setting#*=};" $@.tmp || { echo "$*: setting $$setting not applied"; exit 1; }; \
 	done
 	$(if $(filter no,$($*_LIVENESS)),sed -i '/^liveness/$(comma)/;/d' $@.tmp)
-	$(if $(filter no,$($*_COVERS)),sed -i '/^cover/$(comma)/;/d' $@.tmp)
+	$(if $(filter no,$($*_COVERS)),sed -i '/^ *cover/$(comma)/;/d' $@.tmp)
 	mv $@.tmp $@
 
 $(BUILD)/%.c: $(BUILD)/%.m

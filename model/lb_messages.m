@@ -32,6 +32,7 @@ const
   MARKER_OVERWRITES_PREFETCH: false;
   REACHED_BY_EQUALITY_ONLY: false;
   CROSSING_CLEARED_BY_CORE_RESET: false;
+  READ_AHEAD_OF_INGRESS: false;
 
 type
   packet_t: 0..PACKETS-1;
@@ -119,6 +120,7 @@ type
 
 var
   entered: packet_count_t;
+  arriving: sent_t;               -- words written of the newest packet, while it is short of its end
   route: array[packet_t] of output_t;
   length: array[packet_t] of length_t;
   fate: array[packet_t] of fate_t;
@@ -143,6 +145,11 @@ var
 function timestamp(p: packet_t): timestamp_t;
 begin
   return p + 1;
+end;
+
+function word_written(p: packet_t; w: word_t): boolean;
+begin
+  return p + 1 < entered | isundefined(arriving) | w < arriving;
 end;
 
 function distance(start: pointer_t; finish: pointer_t): pointer_t;
@@ -463,6 +470,7 @@ end;
 startstate "idle"
 begin
   entered := 0;
+  undefine arriving;
   watermark := 0;
   newest_written := 0;
   core_reset := false;
@@ -518,9 +526,11 @@ begin
 end;
 
 -- INGRESS AND LANES
+-- A packet enters with its first word and its route, so a lane can take it
+-- before the rest is written.
 ruleset k: output_t; size: length_t do
   rule "packet enters"
-    entered < PACKETS & !core_reset
+    entered < PACKETS & !core_reset & isundefined(arriving)
   ==>
   var
     p: packet_t;
@@ -531,9 +541,23 @@ ruleset k: output_t; size: length_t do
     fate[p] := QUEUED;
     sent[p] := 0;
     entered := entered + 1;
+    if size > 1 then
+      arriving := 1;
+    end;
     update_watermark();
     normalize();
   end;
+end;
+
+rule "ingress writes a word"
+  !core_reset & !isundefined(arriving)
+==>
+begin
+  arriving := arriving + 1;
+  if arriving = length[entered - 1] then
+    undefine arriving;
+  end;
+  normalize();
 end;
 
 ruleset l: lane_t do
@@ -559,6 +583,7 @@ ruleset l: lane_t do
 
   rule "lane moves a word"
     !core_reset & !isundefined(lane[l].packet)
+    & (word_written(lane[l].packet, lane[l].word) | READ_AHEAD_OF_INGRESS)
     & (lane[l].dropping
        | !open_for_writes(route[lane[l].packet])
        | room(route[lane[l].packet]))
@@ -573,10 +598,17 @@ ruleset l: lane_t do
     entry.packet := p;
     entry.word := lane[l].word;
     entry.last := lane[l].word = length[p] - 1;
+    if !word_written(p, lane[l].word) then
+      error "word read from the holding FIFO before it was written";
+    end;
 
     if !open_for_writes(k) then
       lane[l].dropping := true;
     end;
+    cover "word of a packet still arriving moved by its lane"
+      !isundefined(arriving) & p + 1 = entered;
+    cover "word of a packet still arriving dropped by its lane"
+      EGRESS_RESETS = 0 | (!isundefined(arriving) & p + 1 = entered & lane[l].dropping);
 
     if lane[l].dropping then
       -- the word is read from the holding FIFO and thrown away
@@ -684,6 +716,9 @@ rule "core reset released"
 ==>
 begin
   core_reset := false;
+
+  -- a packet cut at the ingress stays marked through the reset, for its cover
+  undefine arriving;
   for k: queue_index_t do
     if WRITE_SIDE_ADOPTS & queue[k].write_pointer != queue[k].read_pointer_seen then
       queue[k].write_pointer := queue[k].read_pointer_seen;
@@ -1067,6 +1102,10 @@ cover "flush word sent"
 
 cover "flush postponed by a core reset after its flush word"
   CORE_RESETS < 2 | (queue[0].output_cut & core_reset);
+
+cover "packet cut at the ingress by a core reset after a word of it went out"
+  CORE_RESETS = 0
+  | (core_reset & !isundefined(arriving) & (closed[entered - 1] | sent[entered - 1] > 0));
 
 cover "write pointer cleared with both domains in reset"
   CORE_RESETS = 0 | EGRESS_RESETS = 0 | queue[0].write_pointer_jumped;

@@ -22,6 +22,10 @@ const
   DROP_NOT_LATCHED: false;
   IGNORE_OTHER_LANE: false;
   IDLE_LANE_NEVER_SELECTS: false;
+  WRITTEN_IGNORED: false;
+  TAKE_MISSES_CLOSE: false;
+  TAKE_MISSES_LAST_CLOSE: false;
+  LATE_CLOSE_MISSED: false;
 
 type
   packet_t: 0..PACKETS-1;
@@ -33,6 +37,7 @@ type
   words_t: 1..MAX_WORDS;
   word_t: 0..MAX_WORDS-1;
   word_count_t: 0..MAX_WORDS;
+  lane_word_t: 0..MAX_WORDS;    -- one past the end once a lane misses its close
   beat_t: 0..1;
   timestamp_t: 0..PACKETS;
   hold_pointer_t: 0..HOLD_RANGE-1;
@@ -43,7 +48,7 @@ type
   pointer_t: 0..POINTER_RANGE-1;
   slot_t: 0..DEPTH-1;
 
-  status_t: enum { WAITING, RECEIVING, WHOLE, QUEUED, IN_LANE, READ, DONE };
+  status_t: enum { WAITING, ARRIVED, QUEUED, IN_LANE, READ, DONE };
 
   beat_entry_t: record
     packet: packet_t;
@@ -53,6 +58,12 @@ type
   word_entry_t: record
     packet: packet_t;
     word: word_t;
+  end;
+
+  lane_state_t: record
+    packet: packet_t;
+    word: lane_word_t;
+    complete: boolean;          -- last beat written, end known to the lane
   end;
 
   marker_t: record
@@ -105,7 +116,8 @@ var
   routed: packet_count_t;
   descriptor: array[descriptor_slot_t] of packet_t;
   descriptor_count: descriptor_count_t;
-  lane: array[lane_t] of word_entry_t;
+  close_last: packet_t;          -- packet closed by the last cycle's beat, while routed and not taken
+  lane: array[lane_t] of lane_state_t;
   read_stage: array[lane_t] of word_entry_t;
   write_stage: array[lane_t] of word_entry_t;
   watermark: timestamp_t;
@@ -124,6 +136,21 @@ end;
 function beats(p: packet_t): beat_t;
 begin
   return (packet[p].words + 1) / 2 - 1;
+end;
+
+function arriving(p: packet_t): boolean;
+begin
+  return beats_sent > 0 & p = entered - 1;
+end;
+
+function beat_written(p: packet_t; b: beat_t): boolean;
+begin
+  return packet[p].status != WAITING & (!arriving(p) | b < beats_sent);
+end;
+
+function complete(p: packet_t): boolean;
+begin
+  return packet[p].status != WAITING & !arriving(p);
 end;
 
 function distance(start: pointer_t; finish: pointer_t): pointer_t;
@@ -324,6 +351,7 @@ begin
   routed := 0;
   undefine descriptor;
   descriptor_count := 0;
+  undefine close_last;
   undefine lane;
   undefine read_stage;
   undefine write_stage;
@@ -351,7 +379,7 @@ ruleset send: boolean; size: words_t; route_input: route_input_t; expire: boolea
     (send | size = 1)
     & (send -> credits > 0 & (beats_sent > 0 | entered < PACKETS))
     & (!(send & beats_sent = 0) -> size = 1)
-    & (route_input < OUTPUTS -> routed < entered & packet[routed].status = WHOLE)
+    & (route_input < OUTPUTS -> routed < entered)
     & (expire -> markers_left > 0)
   ==>
   var
@@ -362,17 +390,20 @@ ruleset send: boolean; size: words_t; route_input: route_input_t; expire: boolea
     reserved: packet_count_t;
     old_credits: hold_count_t;
     space: array[output_t] of boolean;
-    next_lane: array[lane_t] of word_entry_t;
+    next_lane: array[lane_t] of lane_state_t;
     next_read_stage: array[lane_t] of word_entry_t;
     wrote: array[output_t] of boolean;
     read_slot: array[lane_t] of hold_pointer_t;
     read_any: array[lane_t] of boolean;
     finishing: array[lane_t] of boolean;
+    took: array[lane_t] of boolean;
+    written: boolean;
+    last: boolean;
     bank: bank_t;
     staged: word_entry_t;
     p: packet_t;
     k: output_t;
-    w: word_t;
+    w: lane_word_t;
     slot: hold_pointer_t;
     taken: boolean;
     preferred: boolean;
@@ -445,6 +476,8 @@ ruleset send: boolean; size: words_t; route_input: route_input_t; expire: boolea
           error "two words written into one queue in a cycle";
         end;
         wrote[k] := true;
+        cover "word of a packet still arriving dropped"
+          CLOSES = 0 | ((!queue[k].open | packet[p].dropped) & arriving(p));
 
         if !queue[k].open | packet[p].dropped then
           if !packet[p].closed then
@@ -474,18 +507,29 @@ ruleset send: boolean; size: words_t; route_input: route_input_t; expire: boolea
     write_stage := read_stage;
 
     -- LANE READS
+    -- A lane reads a beat of a packet still arriving once the write position has passed it.
     for l: lane_t do
       undefine next_read_stage[l];
       next_lane[l] := lane[l];
       read_any[l] := false;
+      took[l] := false;
       finishing[l] := isundefined(lane[l].packet) & !IDLE_LANE_NEVER_SELECTS;
       if !isundefined(lane[l].packet) then
         p := lane[l].packet;
         w := lane[l].word;
         k := packet[p].route;
         bank := (parity + l) % 2;
-        if w % 2 = bank & (space[k] | !queue[k].open) then
-          slot := (packet[p].start + w / 2) % HOLD_RANGE;
+        slot := (packet[p].start + w / 2) % HOLD_RANGE;
+        written := lane[l].complete | slot != hold_write | WRITTEN_IGNORED;
+        cover "lane waits for a beat being written"
+          w % 2 = bank & (space[k] | !queue[k].open) & !written;
+        if w % 2 = bank & (space[k] | !queue[k].open) & written then
+          if w >= packet[p].words then
+            error "lane read past the end of its packet";
+          end;
+          if !beat_written(p, w / 2) then
+            error "holding FIFO read before its beat was written";
+          end;
           alias entry: hold[slot % HOLD_DEPTH][bank] do
             if isundefined(entry.packet) then
               error "holding FIFO read of a free entry";
@@ -498,7 +542,8 @@ ruleset send: boolean; size: words_t; route_input: route_input_t; expire: boolea
           read_any[l] := true;
           next_read_stage[l].packet := p;
           next_read_stage[l].word := w;
-          if w = packet[p].words - 1 then
+          last := lane[l].complete & w = packet[p].words - 1;
+          if last then
             packet[p].status := READ;
             undefine next_lane[l];
             finishing[l] := true;
@@ -547,8 +592,18 @@ ruleset send: boolean; size: words_t; route_input: route_input_t; expire: boolea
                 if preferred & read_any[l] then
                   chained := true;
                 end;
+                -- the snapshot misses the closes of this cycle and the last one
                 next_lane[l].packet := p;
                 next_lane[l].word := 0;
+                next_lane[l].complete := complete(p);
+                if TAKE_MISSES_LAST_CLOSE & !isundefined(close_last) then
+                  if close_last = p then
+                    next_lane[l].complete := false;
+                  end;
+                end;
+                took[l] := true;
+                cover "packet taken in the cycle after its close"
+                  !isundefined(close_last) & close_last = p;
                 packet[p].status := IN_LANE;
                 for m: descriptor_slot_t do
                   if m >= d & m < descriptor_count - 1 then
@@ -580,13 +635,14 @@ ruleset send: boolean; size: words_t; route_input: route_input_t; expire: boolea
     end;
 
     -- INGRESS BEAT
+    undefine close_last;
     if send then
       if beats_sent = 0 then
         p := entered;
         entered := entered + 1;
         packet[p].words := size;
         packet[p].start := hold_write;
-        packet[p].status := RECEIVING;
+        packet[p].status := ARRIVED;
         packet[p].written := 0;
         packet[p].dropped := false;
         packet[p].sent := 0;
@@ -617,7 +673,24 @@ ruleset send: boolean; size: words_t; route_input: route_input_t; expire: boolea
       credits := credits - 1;
       if beats_sent = beats(p) then
         beats_sent := 0;
-        packet[p].status := WHOLE;
+        if packet[p].status = QUEUED then
+          close_last := p;
+        end;
+
+        -- close seen by a lane that holds the packet or takes it in this cycle
+        for l: lane_t do
+          if !isundefined(lane[l].packet) then
+            if lane[l].packet = p then
+              cover "packet taken in the cycle of its close"
+                took[l];
+              cover "packet closed after it was taken"
+                !took[l];
+              if !(took[l] & TAKE_MISSES_CLOSE) & !(!took[l] & LATE_CLOSE_MISSED) then
+                lane[l].complete := true;
+              end;
+            end;
+          end;
+        end;
       else
         beats_sent := beats_sent + 1;
       end;
