@@ -3,18 +3,19 @@ ECO_ODB     ?= $(ROUTED_ODB)
 ECO_SPEF    ?= $(ECO_BASE)/6_final.spef
 ECO_SDC     ?= $(ECO_BASE)/6_1_fill.sdc
 ECO_CORES   ?= $(FLOW_CORES)
+ECO_EDITS   ?= all
 
-ECO_OBJECTS = $(FLOW_WORK)/objects/asap7/gotland_lb/eco
+ECO_OBJECTS = $(FLOW_WORK)/objects/asap7/gotland_lb/$(ECO_VARIANT)
 ECO_NETS    = $(ECO_OBJECTS)/eco_nets.txt
-ECO_REPORT  = $(FLOW_WORK)/reports/asap7/gotland_lb/eco/eco_timing.rpt
-ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES)
+ECO_REPORT  = $(FLOW_WORK)/reports/asap7/gotland_lb/$(ECO_VARIANT)/eco_timing.rpt
+ECO_ORFS    = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
 ECO_TCL     = flow/eco.tcl flow/eco_load.tcl flow/eco_procs.tcl flow/balance_gates.tcl
 
 # One repair pass a mode, each in a session of its own, because the port budget procedures keep
 # one set of input delays a session. Arguments: mode, input database.
 define eco_pass
 	mkdir -p $(ECO_OBJECTS)
-	ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(ECO_OBJECTS)/eco_$(1).odb ECO_SPEF=$(ECO_SPEF) \
+	ECO_MODE=$(1) ECO_EDITS=$(ECO_EDITS) ECO_INPUT=$(2) ECO_OUTPUT=$(ECO_OBJECTS)/eco_$(1).odb ECO_SPEF=$(ECO_SPEF) \
 	  ECO_NETS=$(ECO_NETS) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_$(1)
 endef
 
@@ -22,7 +23,8 @@ endef
 
 # POST-ROUTE ECO
 # Hold, slew and clock-leaf repair on the routed database, then the flow's own final report,
-# extraction and GDS as FLOW_VARIANT=eco.
+# extraction and GDS as FLOW_VARIANT=$(ECO_VARIANT). ECO_EDITS=swaps keeps the flavour swaps and makes
+# no placement edit, so that no net is rerouted.
 eco: final
 	$(MAKE) --no-print-directory $(ECO_REPORT)
 

@@ -47,7 +47,12 @@ dict for {clock skew} [eco_clock_spread] {
 }
 puts "eco: $mode left after swaps: hold $hold_left, setup $setup_left, slew $slew_left,\
   clock leaves $leaf_left, skew $skew_left"
-if {!($hold_left || $setup_left || $slew_left || $leaf_left || $skew_left)} {
+# With ECO_EDITS=swaps the pass ends here whatever is left, and sign-off judges the result.
+set swaps_only [expr {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) eq "swaps"}]
+if {$swaps_only} {
+  puts "eco: $mode placement edits not made (ECO_EDITS=swaps)"
+}
+if {$swaps_only || !($hold_left || $setup_left || $slew_left || $leaf_left || $skew_left)} {
   close [open $::env(ECO_NETS) a]
   puts "eco: $mode needs no placement edits"
   eco_summary

@@ -21,7 +21,8 @@ PLACED_ODB   = $(FLOW_RESULTS)/3_place.odb
 ROUTED_ODB   = $(FLOW_RESULTS)/6_final.odb
 
 # The post-route ECO writes the database that the checks, the views and sign-off read.
-ECO_RESULTS  = $(FLOW_WORK)/results/asap7/gotland_lb/eco
+ECO_VARIANT ?= eco
+ECO_RESULTS  = $(FLOW_WORK)/results/asap7/gotland_lb/$(ECO_VARIANT)
 FINAL_ODB    = $(ECO_RESULTS)/6_final.odb
 FINAL_SPEF   = $(ECO_RESULTS)/6_final.spef
 FINAL_GDS    = $(ECO_RESULTS)/6_final.gds
