@@ -3,7 +3,9 @@ ECO_ODB     ?= $(ROUTED_ODB)
 ECO_SPEF    ?= $(ECO_BASE)/6_final.spef
 ECO_SDC     ?= $(ECO_BASE)/6_1_fill.sdc
 ECO_CORES   ?= $(FLOW_CORES)
-ECO_EDITS   ?= all
+# The passes stop after the flavour swaps unless ECO_EDITS=all, because a reroute of this block
+# takes about as long as its first detailed route and can stop on DRT-1231 (runs/r16_layout.rst).
+ECO_EDITS   ?= swaps
 
 ECO_OBJECTS = $(FLOW_WORK)/objects/asap7/gotland_lb/$(ECO_VARIANT)
 ECO_NETS    = $(ECO_OBJECTS)/eco_nets.txt
@@ -23,8 +25,7 @@ endef
 
 # POST-ROUTE ECO
 # Hold, slew and clock-leaf repair on the routed database, then the flow's own final report,
-# extraction and GDS as FLOW_VARIANT=$(ECO_VARIANT). ECO_EDITS=swaps keeps the flavour swaps and makes
-# no placement edit, so that no net is rerouted.
+# extraction and GDS as FLOW_VARIANT=$(ECO_VARIANT). With ECO_EDITS=swaps no net is rerouted.
 eco: final
 	$(MAKE) --no-print-directory $(ECO_REPORT)
 
