@@ -712,12 +712,10 @@ mode. The exception stands on two facts, each shown by a run:
   self-test runs it on the kit and on three bad inputs in
   ``tests/cases/scan_mux``: a flop whose D still reaches the state with SE at 1,
   an expression that does not parse, and a missing file. Each of those fails.
-- The netlist. In run r09's handed-off database all 18,158 SDFH instances are
-  chain flops (the 16 chains of ``scan_chains.txt`` hold 18,158 flops), and
-  ``scripts/scan_shift.sh`` shifted patterns through every chain of that
-  netlist with scan_en high (33 of 33 items), so SE is 1 at each of them during
-  a shift. The instance count was read once from that database; no check of
-  the flow repeats it.
+- The netlist. In run r16's handed-off database ``scripts/scan_shift.sh``
+  finds all 18,186 SDFH instances on the 16 chains of ``scan_chains.txt``
+  (its coverage item) and shifts patterns through every chain with scan_en
+  high (33 of 33 items), so SE is 1 at each of them during a shift.
 
 Resets of the hclk mux's scan_clk stages
 ----------------------------------------
@@ -731,3 +729,42 @@ recovery and removal at these pins are checked there. ``hresetn`` is bounded by
 its set_max_delay alone, as in every mode. Sign-off's constrained check on run
 r16's placed database named no register input that no mode times, where it had
 named these two pins while every mode held ``test_mode`` by case analysis.
+
+Scan enable in shift mode
+-------------------------
+
+Shift mode times ``scan_en`` and ``test_mode`` as inputs against scan_clk, 0 to
+2 ns after a rising edge. ``scripts/scan_enable_timing.tcl`` (``make
+final-scan-enable``) reads the routed database with its SPEF and
+``constraints/shift.sdc`` at one corner. It walks from each port through
+combinational cells to the data inputs of registers, clock gates and macros,
+and requires a setup and a hold path from ``scan_en`` at every such input
+whose register has a clock in shift mode, with no slack below zero. For
+``test_mode`` it judges the worst setup and hold, since the mode's exception
+cuts its hold checks at the scan flops' D pins. The two scan_en synchronizers
+of the OCCs run on the PLL clocks, which shift mode stops, and are named in the
+log but not held to a path.
+
+``make final-scan-enable-bad`` runs the same check with shift mode as it was
+constrained before (``tests/cases/scan_enable/shift_held.sdc``, both ports held
+by case analysis) and must fail with no input timed. The self-test builds a
+small case of two scan flops, a clock gate and an OCC-like gate, and requires a
+pass with the ports timed, and a fail with them held and with ``scan_en``
+changing 300 ps ahead of the scan_clk edge.
+
+On run r16's handed-off database with the flow's SPEF (``make final-checks``),
+in ps:
+
+=======  ======  ======================  ==========  =========  ==============  =============
+Corner   Inputs  Timed, setup and hold   scan_en     scan_en    test_mode       test_mode
+                                         setup       hold       setup           hold
+=======  ======  ======================  ==========  =========  ==============  =============
+SS       18,328  18,326                  +6,863.0    +86.3      +2,468.2        +97.5
+FF       18,328  18,326                  +7,278.6    +33.2      +2,600.5        +37.4
+=======  ======  ======================  ==========  =========  ==============  =============
+
+The two inputs left are the OCCs' scan_en synchronizers. The worst hold from
+``scan_en`` is at a scan flop's SE pin (``u_table.entry[256]`` at FF), and
+from ``test_mode`` at the removal check of ``u_core_reset.delay_stage[1]``.
+With the held constraints the check fails on the same database with ``0 of
+18326 clocked register inputs timed for setup and hold``.

@@ -166,7 +166,9 @@ proc block_figures {input output suffix} {
   puts "PATH setup $register [get_name [get_property $end endpoint_clock]] [through_macro $end]"
   figure setup$suffix [expr {$delay - [ps [$end target_clk_delay]] + [ps [$end margin]]}]
 
-  set end [worst_end -to [get_ports $output]]
+  # Only paths launched by a register count, as in the view's clock-to-output arc. In shift mode
+  # test_mode is an input with its own budget, and its path to scan_out is a separate arc.
+  set end [worst_end -from [all_registers -clock_pins] -to [get_ports $output]]
   set register [get_full_name [get_property $end startpoint]]
   puts "PATH clock_to_output $register [get_name [get_property $end startpoint_clock]] [through_macro $end]"
   figure clock_to_output$suffix [ps [$end data_arrival_time]]
