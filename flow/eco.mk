@@ -39,9 +39,26 @@ $(ECO_OBJECTS)/eco_capture.odb: $(ECO_OBJECTS)/eco_func.odb
 $(ECO_OBJECTS)/eco_shift.odb: $(ECO_OBJECTS)/eco_capture.odb
 	$(call eco_pass,shift,$<)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_OBJECTS)/eco_shift.odb flow/eco_route.tcl
+$(ECO_OBJECTS)/eco_ports.odb: $(ECO_OBJECTS)/eco_shift.odb flow/eco_port_rewire.tcl
+	ECO_INPUT=$< ECO_OUTPUT=$@ ECO_NETS=$(ECO_NETS) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_port_rewire.tcl RUN_LOG_NAME_STEM=eco_ports
+
+# With swaps alone, only the rewired port nets are routed, every other net held as special wiring
+# in a scratch session (flow/eco_held_route.tcl), because the whole-block router reroutes about as
+# long as the first detailed route. With every edit, the block's own router takes the changed nets.
+ECO_HELD_ROUTE = flow/eco_held_route.tcl flow/eco_held_scratch.tcl flow/eco_held_def.py
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_OBJECTS)/eco_ports.odb flow/eco_route.tcl $(ECO_HELD_ROUTE)
+ifeq ($(ECO_EDITS),swaps)
+	rm -rf $(ECO_OBJECTS)/held
+	ECO_HELD_INPUT=$< ECO_HELD_NETS=$(ECO_NETS) ECO_HELD_OUTPUT=$@ ECO_HELD_WORK=$(ECO_OBJECTS)/held \
+	  ECO_HELD_ROUNDS=5 ECO_HELD_THREADS=$(ECO_CORES) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_held_route.tcl RUN_LOG_NAME_STEM=eco_route
+	cp $(ECO_SDC) $(ECO_RESULTS)/6_1_fill.sdc
+else
 	ECO_INPUT=$< ECO_NETS=$(ECO_NETS) ECO_SDC=$(ECO_SDC) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
+endif
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
