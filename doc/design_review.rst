@@ -181,7 +181,7 @@ Entries that needed a clock tree or routing name the run that measured them.
      - high
      - runs/signoff.csv held release 1.1's figures under ``gotland_lb``, so release 1.0's record check fails, and the ECO level had no rows.
      - At the time, runs/signoff.csv held release 1.0's rows as r10 recorded them and ``make signoff`` recorded only the ECO level. With one level, ``make signoff`` records ``gotland_lb`` and then holds its ``--release`` run to those rows.
-     - Runs r14 and r15 for the two levels (runs/r15_release.rst). For the one level, the record and release runs of r16 (runs/r16_layout.rst)
+     - Runs r14 and r15 for the two levels (runs/r15_release.rst). For the one level, r16's record run wrote its 20 rows (runs/r16_layout.rst); its ``--release`` run had not ended when that record was written
    * - G4
      - high
      - Nothing held the in-place 1.0 build to 8fa44db, so an edit to a file that both release 1.0's repair and the ECO read would move the base and the ``[frozen]`` start together.
@@ -191,4 +191,4 @@ Entries that needed a clock tree or routing name the run that measured them.
      - medium
      - Both levels built their views into ``build/views``, so the ECO's rebuilt check passed on whichever level ran last, and integration could get release 1.0's chain table.
      - At the time, release 1.1's views were built into ``build/views_eco``. With one level, ``make views`` builds into ``build/views`` and ``[[rebuilt]]`` compares ``views/`` with it, chain table included.
-     - Run r15's rebuilt check (11 of 11 against ``build/views_eco``). For the one level, the rebuilt check of r16's sign-off run
+     - Run r15's rebuilt check (11 of 11 against ``build/views_eco``). For the one level, r16's record run passed rebuilt 11 of 11

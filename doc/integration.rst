@@ -99,8 +99,8 @@ constraints at that corner, without drivers, and must agree within 5 ps or 2%.
 ``make views-bad`` shows the read-back failing on an abstract with a pin on the
 wrong side and on a Liberty file without a clock pin.
 
-On run r10's handed-off database the read-back passed 71 of 71 items
-(runs/r10_release.rst). The probed ports are ``in_valid`` and ``out0_valid`` in func,
+On run r16's handed-off database the read-back passed 81 of 81 items
+(runs/r16_layout.rst). The probed ports are ``in_valid`` and ``out0_valid`` in func,
 ``scan_in[0]`` and ``scan_out[0]`` in shift, and ``test_capture`` and
 ``bus_out_valid`` in capture. None of their paths passes a register file.
 Figures in ps, for the flat block at sign-off and for the view:
@@ -108,23 +108,22 @@ Figures in ps, for the flat block at sign-off and for the view:
 =======  ======  ============  ===========  ======================  =====================
 Mode     Corner  Setup, block  Setup, view  Clock-to-output, block  Clock-to-output, view
 =======  ======  ============  ===========  ======================  =====================
-func     SS      -142.5        -142.5       479.3                   477.3
-func     FF      -116.4        -116.4       290.4                   289.2
-func     TT      -125.7        -125.7       358.4                   356.9
-shift    SS      -96.9         -96.9        566.9                   565.2
-shift    FF      -84.3         -84.3        335.6                   334.5
-shift    TT      -90.0         -90.0        419.1                   417.8
-capture  SS      70.2          70.2         499.4                   497.5
-capture  FF      -25.3         -25.3        296.3                   295.2
-capture  TT      7.1           7.1          368.5                   367.1
+func     SS      -119.8        -119.8       511.9                   510.0
+func     FF      -107.2        -107.2       311.7                   310.5
+func     TT      -110.5        -110.5       383.4                   382.0
+shift    SS      -121.9        -121.9       613.6                   612.0
+shift    FF      -105.0        -105.0       364.8                   363.7
+shift    TT      -111.5        -111.5       454.4                   453.1
+capture  SS      62.5          62.5         507.8                   505.7
+capture  FF      -29.0         -29.0        300.9                   299.6
+capture  TT      2.1           2.1          374.5                   372.9
 =======  ======  ============  ===========  ======================  =====================
 
-Timed without derates, the block's setup figures are 12 to 33 ps lower
-and its clock-to-output 14 to 27 ps lower, which is the share of the OCV
-that the views carry. Run r04's read-back failed 3 items, the
-shift setup of ``scan_in[0]``, whose buffer names held brackets that OpenROAD
-matched in neither the SPEF nor the SDF. On r10 view and block agree there to
-0.1 ps.
+Timed without derates, the block's setup figures are 13 to 32 ps lower and its
+clock-to-output 14 to 29 ps lower, which is the share of the OCV that the views
+carry. The block's clock-to-output is taken from register launches only. In shift mode
+``test_mode`` also reaches ``scan_out`` through the output gates, as an input
+with its own budget and its own arc in the view.
 
 Clocks
 ======
@@ -136,30 +135,30 @@ Clocks
   the chip tree can balance the block with the merge block and the fabric.
 
 Insertion (latest sink) and skew per domain, mode and corner, late derate, from
-``scripts/clock_tree.tcl`` with the flow's SPEF of run r10's handed-off database
-(runs/r10_release.rst), in ps. The insertion budget and the skew limit hold at SS; TT and
+``scripts/clock_tree.tcl`` with the flow's SPEF of run r16's handed-off database
+(runs/r16_layout.rst), in ps. The insertion budget and the skew limit hold at SS; TT and
 FF are given for balancing the chip's tree.
 
 =======  ======  ===============  ===============  ===============
 Mode     Corner  core             egress           register
 =======  ======  ===============  ===============  ===============
-func     SS      380.1, 50.9      384.2, 57.1      224.5, 26.2
-func     TT      290.6, 41.9      297.2, 52.8      169.3, 20.7
-func     FF      244.5, 38.6      252.5, 52.5      139.6, 17.7
-capture  SS      380.1, 50.9      384.2, 57.1      263.9, 26.2
-capture  TT      290.6, 41.9      297.2, 52.8      197.2, 20.7
-capture  FF      244.5, 38.6      252.5, 52.5      161.2, 17.7
-shift    SS      396.1, 50.9      377.2, 57.1      263.9, 26.2
-shift    TT      302.3, 41.9      291.8, 52.8      197.2, 20.7
-shift    FF      253.9, 38.6      247.2, 52.5      161.2, 17.7
+func     SS      377.6, 41.1      399.8, 60.1      236.3, 28.5
+func     TT      292.9, 38.2      307.5, 51.8      177.9, 22.7
+func     FF      248.7, 37.7      260.8, 49.3      146.2, 19.4
+capture  SS      377.6, 41.1      399.8, 60.1      270.6, 28.5
+capture  TT      292.9, 38.2      307.5, 51.8      202.4, 22.7
+capture  FF      248.7, 37.7      260.8, 49.3      165.3, 19.4
+shift    SS      397.0, 41.1      387.5, 60.1      270.6, 28.5
+shift    TT      307.4, 38.2      298.3, 51.8      202.4, 22.7
+shift    FF      260.3, 37.7      252.3, 49.3      165.3, 19.4
 =======  ======  ===============  ===============  ===============
 
 In shift mode every domain runs on scan_clk; in capture mode the register domain
 does. The mean clock arrival at the registers that face the ports, which the
 port budgets count from, was in sign-off's clocks check on the same database
-(ns, SS / TT / FF): core_clk 0.326 / 0.247 / 0.206, egr_clk 0.322 / 0.243 /
-0.201, hclk 0.196 / 0.147 / 0.121 in func, and scan_clk 0.335 / 0.254 / 0.211 in
-shift. The worst clock-pin slew at TT was 56.5 ps, against 60 ps.
+(ns, SS / TT / FF): core_clk 0.330 / 0.251 / 0.210, egr_clk 0.348 / 0.263 /
+0.218, hclk 0.206 / 0.154 / 0.126 in func, and scan_clk 0.345 / 0.262 / 0.218 in
+shift. The worst clock-pin slew at TT was 56.4 ps, against 60 ps.
 
 - scan_clk may be stopped in func, as the func constraints assume. In test all
   four clocks run.
@@ -230,22 +229,22 @@ of the Gotland-LB interface, section Test mode. In order:
    waits 8 scan_clk cycles.
 
 ``scripts/occ_sim.sh`` simulates both OCCs on a netlist with every clock
-running and the tester following these steps. On run r10's handed-off netlist
-(runs/r10_release.rst) it passed 18 of 18 items: every PLL pulse whole in function mode
+running and the tester following these steps. On run r16's handed-off netlist
+(runs/r16_layout.rst) it passed 18 of 18 items: every PLL pulse whole in function mode
 (100 of core_clk and 119 of egr_clk in 100 ns, before entry and again after
 exit), the PLL branches closed 2.4 ns (OCC A) and 1.3 ns (OCC B) after
 ``test_mode`` rose, 144 scan_clk pulses and no PLL pulse in 6 shifts, and in each
 of 4 captures two pulses per OCC, 0.500 ns high with 0.500 ns between on core_clk
 and 0.417 ns on egr_clk, with 596 and 684 pulses whole and known over the run.
-These are the figures of r04's and r08's routed netlists too.
+These are the figures of r04's, r08's and r10's routed netlists too.
 
 Power
 =====
 
-On the workload of the testbench (``+test=workload``, 19.4 us in func mode at
-TT) sign-off gave 129.8 mW on run r10's handed-off database: 89.6 mW in the
-register files, by their typical view and 3 mW each (an estimate), 17.7 mW in
-the clock tree, 15.7 mW in the other sequential cells and 6.8 mW in
+On the workload of the testbench (``+test=workload``, 106 us in func mode at
+TT) sign-off gave 128.3 mW on run r16's handed-off database: 89.6 mW in the
+register files, by their typical view and 3 mW each (an estimate), 18.1 mW in
+the clock tree, 15.2 mW in the other sequential cells and 5.3 mW in
 combinational cells, 1.6 mW of it leakage. The static drop was 1.08% at worst,
 fed from the M7 supply pins; it rests on the register files' estimated power.
 The block's drop is

@@ -759,12 +759,13 @@ in ps:
 Corner   Inputs  Timed, setup and hold   scan_en     scan_en    test_mode       test_mode
                                          setup       hold       setup           hold
 =======  ======  ======================  ==========  =========  ==============  =============
-SS       18,328  18,326                  +6,863.0    +86.3      +2,468.2        +97.5
-FF       18,328  18,326                  +7,278.6    +33.2      +2,600.5        +37.4
+SS       18,328  18,326                  +6,862.9    +86.3      +2,446.4        +117.2
+FF       18,328  18,326                  +7,278.4    +33.1      +2,588.8        +47.5
 =======  ======  ======================  ==========  =========  ==============  =============
 
 The two inputs left are the OCCs' scan_en synchronizers. The worst hold from
 ``scan_en`` is at a scan flop's SE pin (``u_table.entry[256]`` at FF), and
-from ``test_mode`` at the removal check of ``u_core_reset.delay_stage[1]``.
+from ``test_mode`` at the removal check of ``u_core_reset.delay_stage[1]``
+(FF) and ``[0]`` (SS).
 With the held constraints the check fails on the same database with ``0 of
 18326 clocked register inputs timed for setup and hold``.

@@ -26,7 +26,7 @@ r12    f242d5f  signoff OPEN  +51.7 ps SS   +51.7 ps SS    0.0 ps    +0.9 ps    
 r13    427863b  signoff OPEN  +51.7 ps SS   +51.7 ps SS    0.0 ps    +0.9 ps    0           0        release 1.1 release run; equal to r12; --release FAIL on equiv
 r14    e9384f4  signoff       +25.1 ps SS   +25.1 ps SS    0.0 ps    +0.9 ps    0           0        1.0 in place: PASS, equal to r10; 1.1.1: equal to r13, OPEN, --release FAIL on equiv
 r15    ba2fc1f  signoff       +25.1 ps SS   +25.1 ps SS    0.0 ps    +0.9 ps    0           0        one make signoff; 1.0 PASS, equal to r10; 1.1.1 equal to r14, OPEN on equiv
-r16    c07430f  ECO, stopped  +24.5 ps WC   +24.5 ps WC    0.0 ps    +3.0 ps    0           0        repairs laid out afresh; route 2 h 37 min; sign-off not run
+r16    c07430f  signoff OPEN  +24.5 ps SS   +24.5 ps SS    0.0 ps    +3.0 ps    0           0        repairs laid out afresh; swaps and a 2-net port rewire; OPEN on the rate goal
 =====  =======  ============  ============  =============  ========  =========  ==========  ======  =====================================
 
 WNS and hold in the flow columns are the flow's own repair figures over both corners at once
@@ -87,3 +87,8 @@ r05_tree_trials.rst (the tree alone on r04's placement), r05_r06_closure.rst, ec
 r07_release.rst, r08_closure.rst, r09_closure.rst, r10_release.rst, r11_patch.rst (the release 1.1
 ECO on the rebuilt 1.0 base), r12_patch.rst (the release 1.1 ECO by term insertion, to sign-off), r13_release.rst (release
 1.1's release run), r14_release.rst (release 1.0 and 1.1.1), r15_release.rst (both, in one make signoff).
+
+r16 is the whole flow on the repaired RTL (runs/r16_layout.rst), run stage by stage in the working
+tree. Its post-route stage is the swaps-only form with the ``test_mode`` port rewire of commit
+c236f18, and its WNS and hold columns are sign-off's on that database, worst over modes and corners
+(hold +3.0 ps in func at FF). The record run gave SIGNOFF OPEN, with only the pending rate goal open.
