@@ -675,7 +675,14 @@ module lb_distributor (
 
   // QUEUE WRITE
   // The two lanes never hold the same output, so at most one hits a queue.
+  // A lane that reads a packet still arriving can wait between two words for
+  // its next beat, so a queue may close and open again with no word of the
+  // packet at this stage. The lane then drops the rest of the packet all the
+  // same: it starts dropping whenever its queue is closed while a word of the
+  // packet, but not the last, has passed this stage. Every word issued in
+  // between belongs to that packet, so d2_output holds its output.
   logic [1:0] dropping;          // lane is discarding the rest of a packet
+  logic [1:0] midway;            // a word of the lane's packet has passed, its last has not
   logic [1:0] keep;
   logic [1:0] dropped;
   logic [1:0] drop_end;
@@ -692,10 +699,14 @@ module lb_distributor (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropping <= '0;
+      midway   <= '0;
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
         if (d2_valid[lane]) begin
           dropping[lane] <= dropped[lane] && !d2_last[lane];
+          midway[lane]   <= !d2_last[lane];
+        end else if (midway[lane] && !q_wr_open[d2_output[lane]]) begin
+          dropping[lane] <= 1'b1;
         end
       end
     end

@@ -250,6 +250,9 @@ module gotland_lb_tb;
   longint beats_in = 0;
   longint packets_in = 0;
   bit ingress_noise = 1'b0;
+  int tx_hold_at = -1;  // the sender holds the packet in progress before this beat, -1 for none
+  int tx_pause_permille = 0;  // chance per beat inside a packet of a long pause before it
+  int tx_pause_left = 0;  // core cycles of the pause still to wait
   logic [63:0] ts_next = 64'h0000_0000_FFFF_F000;
 
   function automatic void ingress_idle();
@@ -298,6 +301,22 @@ module gotland_lb_tb;
       tx_beat = 0;
     end
     if (tx_packet == null || in_credits - int'(fresh_credit) == 0 || scan_loaded) begin
+      ingress_idle();
+      return;
+    end
+
+    // The link lets a sender leave idle cycles between the beats of a packet.
+    if (tx_beat > 0 && tx_beat == tx_hold_at) begin
+      ingress_idle();
+      return;
+    end
+    if (tx_pause_left > 0) begin
+      tx_pause_left--;
+      ingress_idle();
+      return;
+    end
+    if (tx_pause_permille > 0 && tx_beat > 0 && ($urandom % 1000) < tx_pause_permille) begin
+      tx_pause_left = 150 + $urandom % 500;
       ingress_idle();
       return;
     end
@@ -2133,6 +2152,72 @@ module gotland_lb_tb;
     sb.close_loss_window();
   endtask
 
+  // A packet held by its sender inside the packet while an egress reset passes, with every
+  // receiver returning a credit in every cycle. A packet partly written when the reset comes is
+  // dropped to its last word and counted once in DROP_COUNT, and after the release its output
+  // starts with a whole packet (Interface, section Resets). So none of the rest of the held packet
+  // may come out, and the three short packets sent after it are the only words on its output.
+  task automatic held_packet_reset(input int out, input int bytes, input int hold_beat);
+    Flow flow;
+    Packet p;
+    Packet tail[3];
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    logic [31:0] written_before;
+    logic [31:0] written_after;
+    realtime first_beat;
+    longint start_beats;
+    longint words_expected;
+
+    flow = flow_for(out, bytes);
+    reg_read(DROP_COUNT, drops_before);
+    reg_read(PKT_COUNT + 12'(4 * out), written_before);
+    p = make_packet(flow, bytes);
+    tx_hold_at = hold_beat;
+    start_beats = beats_in;
+    send(p);
+    wait_beats(start_beats + 1, 2000.0);
+    first_beat = $realtime;
+    wait_beats(start_beats + hold_beat, 2000.0);
+    wait_words(out, 2 * hold_beat, 2000.0);
+    if (sb.assembly[out].size() != 2 * hold_beat) begin
+      fail($sformatf("out%0d sent %0d words of a packet whose sender holds after %0d beats", out,
+                     sb.assembly[out].size(), hold_beat));
+    end
+    if ($realtime < first_beat + 300.0) #(first_beat + 300.0 - $realtime);
+    egress_reset(100.0);
+    core_cycles(100);
+    tx_hold_at = -1;
+    wait_beats(start_beats + p.beats(), 2000.0);
+    words_expected = 0;
+    for (int i = 0; i < 3; i++) begin
+      tail[i] = make_packet(flow, 40 + 70 * i);
+      words_expected += tail[i].words();
+      send(tail[i]);
+    end
+    wait_drain(20000.0);
+    if (p.done) fail($sformatf("out%0d sent the packet held across the egress reset", out));
+    if (rx_words[out] != words_expected) begin
+      fail($sformatf("out%0d sent %0d words after the egress reset, the three packets after it have %0d", out,
+                     rx_words[out], words_expected));
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (!tail[i].done) fail($sformatf("packet %0d after the held packet did not come out on out%0d", i, out));
+    end
+    reg_read(DROP_COUNT, drops_after);
+    reg_read(PKT_COUNT + 12'(4 * out), written_after);
+    if (drops_after - drops_before != 32'd1) begin
+      fail($sformatf("DROP_COUNT went from %0d to %0d for one packet held across an egress reset", drops_before,
+                     drops_after));
+    end
+    if (written_after - written_before != 32'd3) begin
+      fail($sformatf("PKT_COUNT %0d went from %0d to %0d for the three packets after the held one", out,
+                     written_before, written_after));
+    end
+    $display("held %0d-byte packet on out%0d after %0d beats: %0d words after the release, DROP_COUNT +%0d, PKT_COUNT +%0d",
+             bytes, out, hold_beat, rx_words[out], drops_after - drops_before, written_after - written_before);
+  endtask
+
   task automatic test_egr_reset();
     Flow pool[$];
     Flow long_flow;
@@ -2140,8 +2225,15 @@ module gotland_lb_tb;
     ahb_result_t result;
     longint start_beats;
 
-    set_receivers(64, 600, 1000);
+    set_receivers(64, 1000, 1000);
     start_up();
+
+    // senders that hold a packet across an egress reset
+    held_packet_reset(3, 1142, 12);
+    held_packet_reset(5, 2048, 90);
+    held_packet_reset(0, 300, 6);
+
+    set_receivers(64, 600, 1000);
     for (int i = 0; i < 32; i++) pool.push_back(random_flow());
     reg_write(MARKER_INTERVAL, 32'd5);
     long_flow = flow_for(4, 960);
@@ -2180,6 +2272,16 @@ module gotland_lb_tb;
     egress_reset(64.0);
     random_traffic(pool, 60, 10);
     wait_drain(40000.0);
+
+    // senders that pause inside packets for longer than an egress reset
+    tx_pause_permille = 6;
+    random_traffic(pool, 150, 10);
+    repeat (3) begin
+      core_cycles(400 + $urandom % 600);
+      egress_reset(64.0 + 0.5 * ($urandom % 80));
+    end
+    wait_drain(40000.0);
+    tx_pause_permille = 0;
 
     // ERROR_SEEN kept through an egress reset in traffic
     start_beats = beats_in;
