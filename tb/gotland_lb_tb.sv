@@ -253,6 +253,8 @@ module gotland_lb_tb;
   int tx_hold_at = -1;  // the sender holds the packet in progress before this beat, -1 for none
   int tx_pause_permille = 0;  // chance per beat inside a packet of a long pause before it
   int tx_pause_left = 0;  // core cycles of the pause still to wait
+  int tx_pauses = 0;  // pauses started
+  int tx_pause_beat = 0;  // beat before which the last pause started
   logic [63:0] ts_next = 64'h0000_0000_FFFF_F000;
 
   function automatic void ingress_idle();
@@ -316,7 +318,9 @@ module gotland_lb_tb;
       return;
     end
     if (tx_pause_permille > 0 && tx_beat > 0 && ($urandom % 1000) < tx_pause_permille) begin
-      tx_pause_left = 150 + $urandom % 500;
+      tx_pause_left = 300 + $urandom % 500;
+      tx_pauses++;
+      tx_pause_beat = tx_beat;
       ingress_idle();
       return;
     end
@@ -697,6 +701,19 @@ module gotland_lb_tb;
     start = $realtime;
     while (beats_in < count && $realtime - start < timeout) core_cycles(1);
     if (beats_in < count) fail($sformatf("ingress took %0d beats, %0d expected", beats_in, count));
+  endtask
+
+  // until the sender starts a pause before beat first_beat or later of a packet
+  task automatic wait_pause(input int first_beat, input realtime timeout);
+    realtime start;
+    int pauses;
+    start = $realtime;
+    pauses = tx_pauses;
+    while ((tx_pauses == pauses || tx_pause_beat < first_beat) && $realtime - start < timeout) begin
+      if (tx_pauses != pauses) pauses = tx_pauses;
+      core_cycles(1);
+    end
+    if (tx_pauses == pauses || tx_pause_beat < first_beat) fail("the sender made no pause inside a packet");
   endtask
 
   task automatic wait_words(input int k, input int count, input realtime timeout);
@@ -2273,11 +2290,12 @@ module gotland_lb_tb;
     random_traffic(pool, 60, 10);
     wait_drain(40000.0);
 
-    // senders that pause inside packets for longer than an egress reset
-    tx_pause_permille = 6;
-    random_traffic(pool, 150, 10);
-    repeat (3) begin
-      core_cycles(400 + $urandom % 600);
+    // senders that pause inside packets, with egress resets in some of the pauses
+    tx_pause_permille = 20;
+    random_traffic(pool, 100, 10);
+    repeat (4) begin
+      wait_pause(6, 20000.0);
+      core_cycles($urandom % 60);
       egress_reset(64.0 + 0.5 * ($urandom % 80));
     end
     wait_drain(40000.0);
