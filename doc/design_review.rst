@@ -80,8 +80,8 @@ Entries that needed a clock tree or routing name the run that measured them.
    * - R9
      - medium
      - An egress reset in the middle of a 24-word packet let words 18 to 23 out as a six-word packet.
-     - Whole packets are discarded. A lane that has dropped any word drops to the last word, and writing resumes at a packet's first word.
-     - ``+test=egr_reset`` mid-packet, every packet checked to start at a first word
+     - Whole packets are discarded. A lane that has dropped any word drops to the last word, and writing resumes at a packet's first word. A lane whose packet has written a word, but not its last, starts dropping whenever its queue is closed, also while it waits for the packet's next beat.
+     - ``+test=egr_reset`` mid-packet, every packet checked to start at a first word. In the same run a sender holds a packet across the reset at three points and then sends its rest and three short packets, with ``DROP_COUNT`` and ``PKT_COUNT`` checked, and random traffic resets the egress inside sender pauses
    * - R10
      - medium
      - The marker compared its tag with the read pointer while prefetch still held two packets (timestamps 98 and 99), so a marker with W = 100 overtook them.
@@ -91,7 +91,7 @@ Entries that needed a clock tree or routing name the run that measured them.
      - medium
      - With the OCCs at the south pins, 170 ps of OCC and gate cells and about 300 ps of tree exceeded the 420 ps insertion.
      - 100 ps of trunk, 90 ps of OCC and 230 ps of tree, fastest Vt on the clock path, trunk on M5 and M7, each OCC at the centre of its sinks, and a trial tree before routing.
-     - ``clock_tree.tcl`` after clock tree synthesis and on the routed design. Run r04, routed: 402.5 ps in func and 421.6 ps in shift in the core domain, over the budget. With the gated branches balanced (run r06), 387.2 and 408.4 ps after the tree on placement parasitics. Handed-off database of run r10 (runs/r10_release.rst), with the flow's SPEF: 380.1 ps in func and 396.1 ps in shift, core skew 50.9 ps
+     - ``clock_tree.tcl`` after clock tree synthesis and on the routed design. Run r04, routed: 402.5 ps in func and 421.6 ps in shift in the core domain, over the budget. With the gated branches balanced (run r06), 387.2 and 408.4 ps after the tree on placement parasitics. Handed-off database of run r10 (runs/r10_release.rst), with the flow's SPEF: 380.1 ps in func and 396.1 ps in shift, core skew 50.9 ps. Run r17's handed-off database misses the budget in the core domain, 446.9 ps of insertion and 90.9 ps of skew in func at SS (runs/r17_layout.rst, section Clock tree), which stays open
    * - R12
      - medium
      - Turned queue macros have north-south M4 supply bars, parallel to M5, so an M5 strap might touch none of them.

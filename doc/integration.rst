@@ -10,25 +10,6 @@ AHB-Lite, clocks, resets and test on the south edge. Pin positions and the
 outline are given in the Gotland-LB plan, section Floorplan, and the ports in
 the Gotland-LB interface.
 
-This layout
-===========
-
-The present layout is a new run of the whole flow (run r16) on the RTL that
-holds ``STATUS.ERROR_SEEN`` (bit 1), the lanes that take a packet once it is
-routed, and reset synchronizers that keep a domain in reset across the exit
-from test mode while its reset port is low. For integration:
-
-- The ports, pin positions, outline, clocks, supplies and modes are those of
-  the earlier layouts. Every hand-off view is new: netlist, GDS, SPEF, LEF,
-  Liberty views and scan chain file.
-- Shift mode now times ``scan_en`` and ``test_mode`` against scan_clk, with the
-  tester's window of 0 to 2 ns after a scan_clk rising edge. The shift SDC
-  therefore gives both an input delay where it used to hold them by case
-  analysis. The test program must keep that window.
-- An output can begin a packet before its last beat has arrived. A core reset
-  that cuts such a packet at the ingress ends it on the output with a flush
-  word, as for any packet in progress (Gotland-LB interface, section Resets).
-
 Hand-off views
 ==============
 
@@ -99,8 +80,8 @@ constraints at that corner, without drivers, and must agree within 5 ps or 2%.
 ``make views-bad`` shows the read-back failing on an abstract with a pin on the
 wrong side and on a Liberty file without a clock pin.
 
-On run r16's handed-off database the read-back passed 81 of 81 items
-(runs/r16_layout.rst). The probed ports are ``in_valid`` and ``out0_valid`` in func,
+On run r17's handed-off database the read-back passed 81 of 81 items (run
+record of r17). The probed ports are ``in_valid`` and ``out0_valid`` in func,
 ``scan_in[0]`` and ``scan_out[0]`` in shift, and ``test_capture`` and
 ``bus_out_valid`` in capture. None of their paths passes a register file.
 Figures in ps, for the flat block at sign-off and for the view:
@@ -108,21 +89,21 @@ Figures in ps, for the flat block at sign-off and for the view:
 =======  ======  ============  ===========  ======================  =====================
 Mode     Corner  Setup, block  Setup, view  Clock-to-output, block  Clock-to-output, view
 =======  ======  ============  ===========  ======================  =====================
-func     SS      -119.8        -119.8       511.9                   510.0
-func     FF      -107.2        -107.2       311.7                   310.5
-func     TT      -110.5        -110.5       383.4                   382.0
-shift    SS      -121.9        -121.9       613.6                   612.0
-shift    FF      -105.0        -105.0       364.8                   363.7
-shift    TT      -111.5        -111.5       454.4                   453.1
-capture  SS      62.5          62.5         507.8                   505.7
-capture  FF      -29.0         -29.0        300.9                   299.6
-capture  TT      2.1           2.1          374.5                   372.9
+func     SS      -138.4        -138.4       489.1                   487.2
+func     FF      -117.8        -117.8       298.5                   297.4
+func     TT      -124.0        -124.0       366.9                   365.4
+shift    SS      -213.8        -213.8       570.0                   568.2
+shift    FF      -142.2        -142.2       336.3                   335.1
+shift    TT      -167.9        -167.9       420.4                   419.0
+capture  SS      53.6          53.6         518.6                   516.3
+capture  FF      -32.5         -32.5        309.7                   308.3
+capture  TT      -3.5          -3.5         384.0                   382.2
 =======  ======  ============  ===========  ======================  =====================
 
-Timed without derates, the block's setup figures are 13 to 32 ps lower and its
-clock-to-output 14 to 29 ps lower, which is the share of the OCV that the views
-carry. The block's clock-to-output is taken from register launches only. In shift mode
-``test_mode`` also reaches ``scan_out`` through the output gates, as an input
+Timed without derates, the block's setup figures are 10 to 32 ps lower and its
+clock-to-output 14 to 27 ps lower, which is the share of the OCV that the views
+carry. The block's clock-to-output is taken from register launches only. In
+shift mode ``test_mode`` also reaches ``scan_out`` through the output gates, as an input
 with its own budget and its own arc in the view.
 
 Clocks
@@ -131,49 +112,46 @@ Clocks
 - core_clk (chip PLL), egr_clk (fabric PLL), hclk (fabric) and scan_clk (test
   controller) are asynchronous to each other. Their pins are at the centre of
   the south edge, under OCC A, between the AHB inputs and outputs.
-- Insertion from each clock pin to every sink is budgeted at 420 ps, so that
-  the chip tree can balance the block with the merge block and the fabric.
+- scan_clk may be stopped in func, as the func constraints assume. In test all
+  four clocks run.
 
 Insertion (latest sink) and skew per domain, mode and corner, late derate, from
-``scripts/clock_tree.tcl`` with the flow's SPEF of run r16's handed-off database
-(runs/r16_layout.rst), in ps. The insertion budget and the skew limit hold at SS; TT and
-FF are given for balancing the chip's tree.
+``scripts/clock_tree.tcl`` with the flow's SPEF of run r17's handed-off database
+(run record of r17), in ps. The insertion budget and the skew limit
+(Gotland-LB plan, section Clock budget) apply at SS, and TT and FF are given for
+balancing the chip's tree. The core domain misses both at SS: its latest sink
+is ``u_marker.marker_w[52]``, under the marker unit's clock gate.
 
 =======  ======  ===============  ===============  ===============
 Mode     Corner  core             egress           register
 =======  ======  ===============  ===============  ===============
-func     SS      377.6, 41.1      399.8, 60.1      236.3, 28.5
-func     TT      292.9, 38.2      307.5, 51.8      177.9, 22.7
-func     FF      248.7, 37.7      260.8, 49.3      146.2, 19.4
-capture  SS      377.6, 41.1      399.8, 60.1      270.6, 28.5
-capture  TT      292.9, 38.2      307.5, 51.8      202.4, 22.7
-capture  FF      248.7, 37.7      260.8, 49.3      165.3, 19.4
-shift    SS      397.0, 41.1      387.5, 60.1      270.6, 28.5
-shift    TT      307.4, 38.2      298.3, 51.8      202.4, 22.7
-shift    FF      260.3, 37.7      252.3, 49.3      165.3, 19.4
+func     SS      446.9, 90.9      384.2, 51.2      227.5, 20.8
+func     TT      352.5, 84.1      299.5, 48.9      170.4, 16.1
+func     FF      302.6, 81.2      256.5, 50.9      139.6, 13.5
+capture  SS      446.9, 90.9      384.2, 51.2      265.8, 20.8
+capture  TT      352.5, 84.1      299.5, 48.9      198.2, 16.1
+capture  FF      302.6, 81.2      256.5, 50.9      161.2, 13.5
+shift    SS      463.0, 90.9      375.1, 51.2      265.8, 20.8
+shift    TT      364.6, 84.1      292.5, 48.9      198.2, 16.1
+shift    FF      312.4, 81.2      249.6, 50.9      161.2, 13.5
 =======  ======  ===============  ===============  ===============
 
 In shift mode every domain runs on scan_clk; in capture mode the register domain
 does. The mean clock arrival at the registers that face the ports, which the
 port budgets count from, was in sign-off's clocks check on the same database
-(ns, SS / TT / FF): core_clk 0.330 / 0.251 / 0.210, egr_clk 0.348 / 0.263 /
-0.218, hclk 0.206 / 0.154 / 0.126 in func, and scan_clk 0.345 / 0.262 / 0.218 in
-shift. The worst clock-pin slew at TT was 56.4 ps, against 60 ps.
-
-- scan_clk may be stopped in func, as the func constraints assume. In test all
-  four clocks run.
+(ns, SS / TT / FF): core_clk 0.354 / 0.270 / 0.225, egr_clk 0.330 / 0.249 /
+0.206, hclk 0.205 / 0.153 / 0.125 in func, and scan_clk 0.359 / 0.273 / 0.227 in
+shift. The worst clock-pin slew at TT was 51.4 ps, against 60 ps.
 
 Resets
 ======
 
-- ``core_rst_n``, ``egr_rst_n`` and ``hresetn`` are active low, asserted
-  asynchronously and synchronized inside the block. The clock of each domain
-  must run while its reset is asserted and released.
+- ``core_rst_n``, ``egr_rst_n`` and ``hresetn`` are active low and are
+  synchronized inside the block (Gotland-LB plan, section Resets). The clock of
+  each domain must run while its reset is asserted and released.
 - Each reset may be asserted alone. The minimum widths, the power-up rule and
   the outcome at the ports are given in the Gotland-LB interface, section
   Resets.
-- In test mode the reset ports drive their domains directly and do not disturb
-  the OCCs.
 
 Test
 ====
@@ -229,25 +207,26 @@ of the Gotland-LB interface, section Test mode. In order:
    waits 8 scan_clk cycles.
 
 ``scripts/occ_sim.sh`` simulates both OCCs on a netlist with every clock
-running and the tester following these steps. On run r16's handed-off netlist
-(runs/r16_layout.rst) it passed 18 of 18 items: every PLL pulse whole in function mode
-(100 of core_clk and 119 of egr_clk in 100 ns, before entry and again after
-exit), the PLL branches closed 2.4 ns (OCC A) and 1.3 ns (OCC B) after
-``test_mode`` rose, 144 scan_clk pulses and no PLL pulse in 6 shifts, and in each
-of 4 captures two pulses per OCC, 0.500 ns high with 0.500 ns between on core_clk
-and 0.417 ns on egr_clk, with 596 and 684 pulses whole and known over the run.
-These are the figures of r04's, r08's and r10's routed netlists too.
+running and the tester following these steps. On run r17's handed-off netlist
+(run record of r17) it passed 18 of 18 items:
+
+- every PLL pulse whole in function mode, 100 of core_clk and 119 of egr_clk in
+  100 ns, before entry and again after exit;
+- the PLL branches closed 2.4 ns (OCC A) and 1.3 ns (OCC B) after
+  ``test_mode`` rose;
+- 144 scan_clk pulses and no PLL pulse in 6 shifts;
+- in each of 4 captures, two pulses per OCC, 0.500 ns high with 0.500 ns
+  between on core_clk and 0.417 ns on egr_clk;
+- 596 and 684 pulses whole and known over the run.
 
 Power
 =====
 
 On the workload of the testbench (``+test=workload``, 106 us in func mode at
-TT) sign-off gave 128.3 mW on run r16's handed-off database: 89.6 mW in the
-register files, by their typical view and 3 mW each (an estimate), 18.1 mW in
+TT) sign-off gave 128.3 mW on run r17's handed-off database: 89.6 mW in the
+register files, by their typical view and 3 mW each (an estimate), 18.2 mW in
 the clock tree, 15.2 mW in the other sequential cells and 5.3 mW in
-combinational cells, 1.6 mW of it leakage. The static drop was 1.08% at worst,
-fed from the M7 supply pins; it rests on the register files' estimated power.
-The block's drop is
-held to 3% per rail from its M7 supply pins. The chip grid's drop to those pins
-adds to the block's, so it must fit within the chip level's share of the
-limit.
+combinational cells, 1.6 mW of it leakage. The static drop from the M7 supply
+pins was 1.24% at worst, and it rests on the register files' estimated power.
+The chip grid's drop to those pins adds to the block's, so it must fit within
+the chip level's share of the limit (Gotland-LB plan, section Power grid).

@@ -85,12 +85,7 @@ scan_clk    10.000 ns  test controller                   shift, capture  every d
 
 Setup uncertainty is 30 ps for core_clk and hclk, 25 ps for egr_clk and 200 ps
 for scan_clk. Hold uncertainty is 10 ps. The SDC creates only these four clocks,
-on their ports. ``func`` holds ``test_mode`` and ``scan_en`` at 0 by case
-analysis and ``capture`` at 1 and 0. ``shift`` holds the PLL clocks and hclk at
-0 instead and times ``test_mode`` and ``scan_en`` as inputs against scan_clk,
-with the test controller's window of 0 to 2 ns after a rising edge, at every SE
-pin, clock gate enable, OCC scan gate and reset synchronizer. Core and egress
-are timed apart in capture.
+on their ports.
 
 OCC
 ---
@@ -116,10 +111,10 @@ Each OCC has two gated branches whose outputs are ORed into the domain clock.
 - The port reset of each domain reaches its OCC only in func, so test patterns
   can drive the resets without disturbing the OCCs.
 
-The OR replaces the glitch-free mux of the first plan. It is safe because the
-test protocol never lets both branches pass a pulse at once. The hclk test mux
-(``lb_clock_mux``) remains a glitch-free mux, handing over on the falling
-edges of both clocks. The protocol that the test controller follows is given
+The branches are ORed rather than joined by a glitch-free mux, which is safe
+because the test protocol never lets both branches pass a pulse at once. The
+hclk test mux (``lb_clock_mux``) is a glitch-free mux, handing over on the
+falling edges of both clocks. The protocol that the test controller follows is given
 once, in the Gotland-LB interface, section Test mode.
 
 Modes in the constraints
@@ -127,12 +122,15 @@ Modes in the constraints
 
 - The ``func`` constraints hold ``test_mode``, ``scan_en`` and scan_clk at 0,
   so the OCCs and the hclk mux pass their functional clock.
-- The ``shift`` constraints hold ``test_mode`` and ``scan_en`` at 1 and the PLL
-  clocks and hclk at 0. Only scan_clk is created.
-- The ``capture`` constraints hold ``test_mode`` at 1 and ``scan_en`` at 0.
-  ``scan_en`` is low from a scan_clk period before the trigger until both
-  bursts have ended, so the bursts are timed with it at 0, and its edges are
-  timed against scan_clk in shift.
+- The ``shift`` constraints hold the PLL clocks and hclk at 0, and only
+  scan_clk is created. They time ``test_mode`` and ``scan_en`` as inputs
+  against scan_clk, with the test controller's window of 0 to 2 ns after a
+  rising edge, at every SE pin, clock gate enable, OCC scan gate and reset
+  synchronizer.
+- The ``capture`` constraints hold ``test_mode`` at 1 and ``scan_en`` at 0,
+  and core and egress are timed apart. ``scan_en`` is low from a scan_clk
+  period before the trigger until both bursts have ended, so the bursts are
+  timed with it at 0, and its edges are timed against scan_clk in shift.
 - hclk is created in capture as well, where it clocks only the select stages of
   the hclk mux. Its paths to scan_clk are bounded as a crossing.
 - In ``shift``, the hold checks from registers to the D inputs of the scan
@@ -164,7 +162,9 @@ Resets
   only while both domains are in reset. After a one-sided reset, a receiver
   loads its last-seen toggle from its synchronized input.
 - In test mode the synchronizers are bypassed and the port resets drive the
-  domain resets directly.
+  domain resets directly. The last plain flop is held low in test mode, and a
+  low port also clears both plain flops there, so a domain whose reset port is
+  low stays in reset across the exit from test mode.
 
 The minimum reset widths and what each reset does at the ports are given in the
 Gotland-LB interface, section Resets.
@@ -194,11 +194,10 @@ the write pointer, after the core side has stopped writing.
   the core's free count already holds the new pointer when writing reopens at
   the next packet's first word.
 
-The first version used a four-phase level handshake (``stop_req`` and
-``stop_ack``). It failed in the queue's unit reset sweep. A core reset during
-the acknowledge dropped the request, and the late acknowledge of the old
-request then completed the next one, so the core wrote while the egress
-flushed. Toggles that are never withdrawn leave no such stale answer.
+Toggles that are never withdrawn leave no stale answer. With a four-phase
+level handshake, a core reset during the acknowledge would drop the request,
+and the late acknowledge of the old request would then complete the next one,
+so the core would write while the egress flushes.
 
 Memories
 ========
@@ -333,10 +332,10 @@ The workload run prints ``FIGURE spread_beats_per_kcycle`` (256-byte packets in
 turn to all outputs, at least 1,000), ``FIGURE single_beats_per_kcycle`` (all to
 one output, at least 500), ``FIGURE spread_least_beats_per_kcycle`` and
 ``FIGURE single_least_beats_per_kcycle`` (the least of runs of one packet size
-from 32 to 2,048 bytes, against the same bounds), ``FIGURE bus_latency_cycles`` (exactly 2) and
-``FIGURE credit_to_beat_cycles`` (largest seen, at most 6). It also gives the
-activity for power. The random run prints ``FIGURE random_beats_per_kcycle``,
-which the README reports against 1,000.
+from 32 to 2,048 bytes, against the same bounds), ``FIGURE bus_latency_cycles``
+(exactly 2) and ``FIGURE credit_to_beat_cycles`` (largest seen, at most 6). It
+also gives the activity for power. The random run prints ``FIGURE
+random_beats_per_kcycle``, which is reported against 1,000.
 
 Cell count
 ----------
@@ -411,15 +410,14 @@ Total                                           14,113
 Core at 48%                                     29,402
 ==============================================  ===========
 
-With a 2:1 die and the margin, the core is 244.73 x 120.15 µm, rounded to whole
-rows (0.27 µm) and sites (0.054 µm), and the die 249.05 x 124.47 µm (ratio
-2.001). After the scan swap and the port buffers, the floorplan of run r01
-measures 48.5% utilization. The first estimate of 215 x 107 µm assumed 47,700
-cells and 10,000 chain flops.
+With a 2:1 die and the margin, the core is 244.73 x 120.15 µm (29,404.31 µm²),
+rounded to whole rows (0.27 µm) and sites (0.054 µm), and the die
+249.05 x 124.47 µm (30,999.25 µm², ratio 2.001). After the scan swap and the
+port buffers, the floorplan of run r01 measures 48.5% utilization.
 
-Since RTL freeze the die (0 0 249.048 124.470) and the core (2.160 2.160
+From RTL freeze on, the die (0 0 249.048 124.470) and the core (2.160 2.160
 246.888 122.310) stand as fixed settings in the flow, so that a later
-synthesis can't move them. The floorplan check holds the database to both
+synthesis cannot move them. The floorplan check holds the database to both
 and the die to the specification's 31,000 µm² goal.
 
 Macro placement
@@ -443,15 +441,14 @@ Queues 1, 3, 5, 7     R0 (pins west)      x 65.5, 120.6, 175.8 and 230.8, y 87.6
   pitch, 23.0 µm, and the rest separates the columns for the routes from the
   distribution logic below to the north pins. The queue logic that does not fit
   in the channel is placed under the macros.
-- Every macro stands upright, with its pins on M4 tracks (pitch 0.048 µm). The
-  first floorplan turned the queue macros (R270) so that their pins faced north,
-  and the router found no access point for ``rdata_out[0]`` (DRT-0073) at any
-  position or turned orientation tried. With that pin disconnected, it stopped
-  at ``rdata_out[5]``. Both pins lie next to the ends of the macro's M4 supply
-  bars, 24 nm away, and on a horizontal edge a pin can only be reached by a via
-  from M5. We take the via's M4 enclosure against the bar end to be the cause;
-  the router's own reason was not read out. Upright, the same pins passed pin
-  access, reached along M4 as the holding FIFO's pins are.
+- Every macro stands upright, with its pins on M4 tracks (pitch 0.048 µm),
+  and its pins are reached along M4. A queue macro turned so that its pins
+  face north (R270) gives the router no access point for ``rdata_out[0]`` and
+  ``rdata_out[5]`` (DRT-0073), at any position and in every turned orientation
+  tried. Both pins lie next to the ends of the macro's M4 supply bars, 24 nm
+  away, and on a horizontal edge a pin can only be reached by a via from M5.
+  We take the via's M4 enclosure against the bar end to be the cause, but the
+  router's own reason has not been read out.
 - Halos are 1.08 µm wide all round. The slot between the two holding FIFO banks
   carries a hard blockage.
 
@@ -532,8 +529,8 @@ Each OCC is placed at the centre of its domain's sinks, not at the pins,
 because a south-edge OCC with a full tree behind it reaches about 470 ps. During
 global placement OCC A is held near the middle of the die, between the bus band
 and the queue columns, and OCC B halfway up the queue columns, between columns
-1 and 2. In run r03 they were placed at (123, 56) µm and (135, 102) µm. The ICGs, the OCC gates and the hclk mux gates are swapped to
-SLVT before placement. At-speed capture times the macro reads through the OCCs
+1 and 2. The ICGs, the OCC gates and the hclk mux gates are swapped to SLVT
+before placement. At-speed capture times the macro reads through the OCCs
 at full rate, so those paths are estimates like every macro path.
 
 Crossings
@@ -638,8 +635,8 @@ without resets, markers, queue closes and egress resets too short for the core
 to see, passed with no error, between 1.3 and 17.9 million states and at most
 196 s each on three threads. A lane may take a packet whose words are still
 arriving, and both models stop if it reads a word before it is written or
-reads past the packet's end. Each decision that the models forced has a broken variant that must
-stop with its expected error, for example the write side adopting a pointer, a
+reads past the packet's end. Each decision that the models forced has a
+broken variant that must stop with its expected error, for example the write side adopting a pointer, a
 marker compared with the read pointer (R10), a marker replaced on the egress
 side (C1), tags that wrap at the queue depth (C2), and a read side that adopts
 the write pointer before the core has stopped writing.
@@ -650,29 +647,3 @@ on are written into the model as orders of events, for example that a reset
 lasts longer than a synchronizer and that ``flush_ack`` flips four cycles after
 the read pointer jump. Whether the quiet and settle counts give those orders
 has not been checked by timing analysis.
-
-RTL freeze
-==========
-
-RTL freeze is declared at commit 4e368bc, whose ``rtl/`` every later commit
-keeps unchanged. The first full pass (runs r02 to r04) called for no RTL
-change. Its tree, pin access and congestion problems were met by constraints,
-floorplan and flow settings, its remaining hold and slew misses are for an
-ECO on the routed database, and the new tests for the mutant survivors and
-coverage needed none. The sign-off comparison of the routed netlist with the
-RTL is still open (81 registers differ, while the netlist matches the
-synthesized one). From here an RTL change is an ECO.
-
-The outline at 48% starting utilization, derived from the first synthesis at
-``TABLE_ENTRIES`` = 128 with chain flops at SDFH area:
-
-=============  ==============  ===============  ================
-Outline        Width (µm)      Height (µm)      Area (µm²)
-=============  ==============  ===============  ================
-Die            249.05          124.47           30,999.25
-Core           244.73          120.15           29,404.31
-=============  ==============  ===============  ================
-
-Coverage runs in CI (``make coverage``): 100% of RTL lines and branches over
-the twelve bench runs, with two reasoned exclusions
-(Gotland-LB verification, section Coverage).

@@ -3,7 +3,7 @@ Flow runs
 =========
 
 Each run was made with the flow's Makefile at the commit named, r01 and r02 on four threads and
-r03 to r06 on eight and r07 to r16 on twelve, from a clean build folder or, where the record says so, from the
+r03 to r06 on eight and r07 to r17 on twelve, from a clean build folder or, where the record says so, from the
 synthesis of r01. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the mode's uncertainty.
 Before the clock tree the clocks are ideal and the parasitics are placement estimates.
 
@@ -18,15 +18,16 @@ r04    c65ad0b  routed, GDS   +23.5 ps SS   +23.7 ps SS    0.0 ps    -79.2 ps   
 r05    1d47594  GRT, stopped  +0.0 ps CTS   not reported   n/a       +5.0 ps    21, then 3  n/a     4,371 hold buffers from the tree
 r06    0d2650d  routed, GDS   +23.5 ps SS   +23.5 ps SS    0.0 ps    -1.7 ps    0           0        83,305 cells, SLVT 11.81%
 r07    f08ba47  ECO, stopped  +23.5 ps WC   +23.5 ps WC    n/a       +3.0 ps    0           0        r06 up to global route; ECO passes
-r08    b02114c  routed       +53.5 ps SS   +53.5 ps SS    0.0 ps    -2.6 ps    0           0        layer adjustments; route 1 h 38 min
+r08    b02114c  routed        +53.5 ps SS   +53.5 ps SS    0.0 ps    -2.6 ps    0           0        layer adjustments; route 1 h 38 min
 r09    cda9b40  signoff       +25.1 ps SS   +25.1 ps SS    0.0 ps    +0.9 ps    0           0        83,162 cells, SLVT 11.83%; route 1 h 6 min
 r10    8fa44db  signoff       +25.1 ps SS   +25.1 ps SS    0.0 ps    +0.9 ps    0           0        release run; SIGNOFF PASS; equal to r09
-r11    b7b0d23  ECO, stopped  +51.1 ps WC   +51.7 ps WC    n/a       +1.2 ps    n/a         2 short  release 1.1 ECO on the rebuilt 1.0 base; 34 cells added, 10 removed
+r11    b7b0d23  ECO, stopped  +51.1 ps WC   +51.7 ps WC    n/a       +1.2 ps    n/a         2       release 1.1 ECO on the rebuilt 1.0 base, 2 shorts; 34 cells added, 10 removed
 r12    f242d5f  signoff OPEN  +51.7 ps SS   +51.7 ps SS    0.0 ps    +0.9 ps    n/a         0        release 1.1 ECO; 11 cells added, 0 removed; equiv open (tool)
 r13    427863b  signoff OPEN  +51.7 ps SS   +51.7 ps SS    0.0 ps    +0.9 ps    0           0        release 1.1 release run; equal to r12; --release FAIL on equiv
 r14    e9384f4  signoff       +25.1 ps SS   +25.1 ps SS    0.0 ps    +0.9 ps    0           0        1.0 in place: PASS, equal to r10; 1.1.1: equal to r13, OPEN, --release FAIL on equiv
 r15    ba2fc1f  signoff       +25.1 ps SS   +25.1 ps SS    0.0 ps    +0.9 ps    0           0        one make signoff; 1.0 PASS, equal to r10; 1.1.1 equal to r14, OPEN on equiv
 r16    c07430f  signoff OPEN  +24.5 ps SS   +24.5 ps SS    0.0 ps    +3.0 ps    0           0        repairs laid out afresh; swaps and a 2-net port rewire; OPEN on the rate goal
+r17    174b9d4  signoff FAIL  +32.8 ps SS   +28.7 ps SS    0.0 ps    +0.3 ps    0           0        held-packet drop; swaps and port rewire; coverage fails on marker spacing; core tree 446.9 ps
 =====  =======  ============  ============  =============  ========  =========  ==========  ======  =====================================
 
 WNS and hold in the flow columns are the flow's own repair figures over both corners at once
@@ -92,3 +93,10 @@ r16 is the whole flow on the repaired RTL (runs/r16_layout.rst), run stage by st
 tree. Its post-route stage is the swaps-only form with the ``test_mode`` port rewire of commit
 c236f18, and its WNS and hold columns are sign-off's on that database, worst over modes and corners
 (hold +3.0 ps in func at FF). The record run gave SIGNOFF OPEN, with only the pending rate goal open.
+
+r17 is the whole flow on the RTL with the held-packet drop (runs/r17_layout.rst), one ``make eco``
+in the working tree from an empty build folder, with the same post-route stage as r16. Its WNS and
+hold columns are sign-off's on the handed-off database, worst over modes and corners (hold +0.3 ps
+in func at FF). The record run gave SIGNOFF FAIL on coverage, whose instrumented build of
+``+test=markers`` found 241 data words between two markers on out6 against the testbench's bound
+of 200, with the rate goal open as before. The own clock tree check fails on the core domain.
