@@ -181,7 +181,7 @@ Entries that needed a clock tree or routing name the run that measured them.
      - high
      - runs/signoff.csv held release 1.1's figures under ``gotland_lb``, so release 1.0's record check fails, and the ECO level had no rows.
      - At the time, runs/signoff.csv held release 1.0's rows as r10 recorded them and ``make signoff`` recorded only the ECO level. With one level, ``make signoff`` records ``gotland_lb`` and then holds its ``--release`` run to those rows.
-     - Runs r14 and r15 for the two levels (runs/r15_release.rst). For the one level, r16's record run wrote its 20 rows (runs/r16_layout.rst); its ``--release`` run had not ended when that record was written
+     - Runs r14 and r15 for the two levels (runs/r15_release.rst). For the one level, r17's record run renewed its rows (runs/r17_layout.rst), and its ``--release`` run, started 20 minutes later so as to read them, had not ended when that record was written
    * - G4
      - high
      - Nothing held the in-place 1.0 build to 8fa44db, so an edit to a file that both release 1.0's repair and the ECO read would move the base and the ``[frozen]`` start together.

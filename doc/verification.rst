@@ -102,6 +102,15 @@ for them, each from the Gotland-LB interface:
   which resets the core while an access waits behind a request from before
   ``hresetn`` and expects ERROR (section Where requests meet).
 
+Sign-off's coverage check builds the bench with its own instrumentation, and
+that build draws other traffic than the bench check's build of the same
+sources. On run r17's record run it failed one run, ``+test=markers``, with
+``out6: 241 data words between two markers, limit 200``, where the bench
+check's build passed with 188 at most. The bound of 200 is the testbench's
+own, and the interface gives none. Whether the bound is too tight for the
+run's 1,500-byte packets (188 words each) or a marker waited longer than it
+should has not been analysed, and the failure stays open.
+
 Bad inputs
 ----------
 
