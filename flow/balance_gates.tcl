@@ -201,8 +201,42 @@ proc balance_pass {pass} {
       incr moved
     }
 
-    puts [format "%s: %d ungated registers at %.1f ps on average, %d gates from %+.1f to %+.1f ps" \
-      $clock [llength $free] $target $gates $early $late]
+    # LATE GATES ON THEIR OWN
+    # A late gate that no delay buffer serves alone takes its clock from the input of the buffer
+    # that drives it, where that saves no more than its lateness and half a step.
+    set raised 0
+    dict for {gate excess} $excesses {
+      if {$excess < 0.75 * $::balance_step} continue
+      set clock_pin [$gate findITerm CLK]
+      set net [$clock_pin getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set buffer [$driver getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} continue
+      set input [[$buffer findITerm A] getNet]
+      if {$input eq "NULL" || [dict exists $::balance_root_nets [$net getName]]} continue
+      set saved [expr {[balance_arrival [balance_pin_name $clock_pin] $clock] - \
+        [balance_arrival "[$buffer getName]/A" $clock]}]
+      if {$saved > $excess + $::balance_step / 2} continue
+      $clock_pin disconnect
+      $clock_pin connect $input
+      lappend ::balance_touched [$net getName] [$input getName]
+      dict set excesses $gate [expr {$excess - $saved}]
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+      incr raised
+    }
+
+    puts [format "%s: %d ungated registers at %.1f ps on average, %d gates from %+.1f to %+.1f ps, %d raised" \
+      $clock [llength $free] $target $gates $early $late $raised]
   }
   puts "Gated branch balancing, pass $pass: $moved delay buffers taken out, $delayed added"
 }
