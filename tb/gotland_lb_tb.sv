@@ -1794,6 +1794,14 @@ module gotland_lb_tb;
   endtask
 
   // TEST: MARKERS
+  // Data words allowed between two markers on one output. The next marker is captured while the
+  // words of the last handshake go (under 16), its tag is at most 128 words and the 3 of the
+  // prefetch ahead, and it waits for the end of the packet that holds the tag. A tag that was
+  // passed unnoticed would wait for the 512-word pointer wrap.
+  function automatic int spacing_limit_for(int longest_bytes);
+    return 16 + 128 + 3 + (longest_bytes + 7) / 8 - 1;
+  endfunction
+
   task automatic test_markers();
     Flow pool[$];
     Flow flows[8];
@@ -1810,22 +1818,22 @@ module gotland_lb_tb;
     for (int k = 0; k < 8; k++) flows[k] = flow_for(k, 16);
     for (int k = 0; k < 8; k++) wide_flows[k] = flow_for(k, 128);
     for (int i = 0; i < 24; i++) pool.push_back(random_flow());
-    // A marker waits at most for a full queue, one packet and its own handshake, about 170 words
-    // here. One whose tag was passed unnoticed would wait for the 512-word pointer wrap.
-    sb.spacing_limit = 200;
     reg_write(MARKER_INTERVAL, 32'd1);
 
     // one-beat packets held in prefetch
+    sb.spacing_limit = spacing_limit_for(16);
     set_receivers(32, 80, 300);
     for (int i = 0; i < 400; i++) send(make_packet(flows[$urandom % 8], 1 + $urandom % 16));
     wait_drain(40000.0);
 
     // every queue pointer wraps at least twice
+    sb.spacing_limit = spacing_limit_for(128);
     set_receivers(32, 300, 1000);
     for (int i = 0; i < 528; i++) send(make_packet(wide_flows[i % 8], 128));
     wait_drain(40000.0);
 
     // a backlogged output still gets markers
+    sb.spacing_limit = spacing_limit_for(139);
     set_receivers(32, 1000, 1000);
     rx_rate[3] = 80;
     markers_before = sb.markers_out[3];
@@ -1853,6 +1861,8 @@ module gotland_lb_tb;
     if (sb.markers_out[5] == markers_before) fail("out5 got no marker after its hold ended");
 
     // other intervals
+    // random_length draws up to 1,499 bytes
+    sb.spacing_limit = spacing_limit_for(1499);
     reg_write(MARKER_INTERVAL, 32'd3);
     random_traffic(pool, 60, 0);
     wait_drain(20000.0);
@@ -1867,6 +1877,7 @@ module gotland_lb_tb;
     reg_write(MARKER_INTERVAL, 32'd0);
     set_receivers(32, 1000, 1000);
     core_cycles(500);
+    sb.spacing_limit = spacing_limit_for(128);
     for (int k = 0; k < 8; k++) rx_hold[k] = 1;
     for (int i = 0; i < 24; i++) send(make_packet(wide_flows[i % 8], 128));
     wait_sent(20000.0);
@@ -1891,6 +1902,7 @@ module gotland_lb_tb;
     // a packet longer than its held queue stays in flight
     // W must hold its timestamp until the hold ends, while the two packets behind it go out on
     // other outputs. Three packets a round put the held one in each of the 32 descriptor entries.
+    sb.spacing_limit = spacing_limit_for(1500);
     reg_write(MARKER_INTERVAL, 32'd7);
     for (int r = 0; r < 32; r++) begin
       held = r % 8;
