@@ -104,12 +104,21 @@ for them, each from the Gotland-LB interface:
 
 Sign-off's coverage check builds the bench with its own instrumentation, and
 that build draws other traffic than the bench check's build of the same
-sources. On run r17's record run it failed one run, ``+test=markers``, with
-``out6: 241 data words between two markers, limit 200``, where the bench
-check's build passed with 188 at most. The bound of 200 is the testbench's
-own, and the interface gives none. Whether the bound is too tight for the
-run's 1,500-byte packets (188 words each) or a marker waited longer than it
-should has not been analysed, and the failure stays open.
+sources (11,192 and 11,126 beats in ``+test=markers``), so a bound that one
+build meets by a small margin can fail in the other.
+
+``+test=markers`` bounds the data words between two markers on one output,
+section by section. The next marker is taken while at most 16 words of the
+last handshake go out, its tag is at most 128 queued words and 3 in prefetch
+ahead of the output (the plan, section Marker tag compare), and it waits for
+the end of the packet that holds the tag. The bound is therefore 146 words
+plus the longest packet of the section: 148 words for one-beat packets, 162
+to 164 for packets of 128 to 139 bytes, and 334 where random traffic (up to
+1,499 bytes) or 1,500-byte packets run. A tag that the output passed
+unnoticed waits for the 512-word pointer wrap. With the tag window cut to its
+near range the run fails with ``out0: 514 data words between two markers,
+limit 162``. The instrumented build reaches 241 words on out6 in a section of
+long packets, and the bench check's build 188.
 
 Bad inputs
 ----------
