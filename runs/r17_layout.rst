@@ -152,6 +152,31 @@ same database, 20 minutes after the record run, so that its record check read
 the renewed runs/signoff.csv. Its coverage check failed on the same bench run
 with the same message. It had passed lock, rebuilt, placement, size, structure, design, equiv, lvs, grid, crossings, bench, parasitics, electrical, slack, corners, routing, rtl, power, drc, gatesim and ir when these figures were written at 10:57, and had not ended, so its verdict line is not on record. With coverage failed it cannot give SIGNOFF PASS.
 
+Sign-off with the marker bound by section
+=========================================
+
+The coverage failure came from the testbench's bound, not from the marker path.
+A marker is taken while the words of the last handshake go out, its tag can be
+128 queued words and 3 prefetched words ahead of the output, and it waits for
+the end of the packet that holds the tag. With packets of up to 1,499 bytes
+(188 words) in the random sections of ``+test=markers``, that allows 334 words,
+and the instrumented build's 241 lie within it. Commit 0d2fcf5 gives each
+section its own bound, 146 words plus its longest packet (148 to 164 words
+where packets are short). An output queue whose tag window misses passed tags
+fails the run with 514 words against 162. The design and the database are
+unchanged.
+
+``signoff run signoff/gotland_lb.toml -j 6 --record`` at commit 0d2fcf5 on the
+same database, from 13:20 to 15:26, beside run r18's routing::
+
+    SIGNOFF OPEN gotland_lb (not signed off): 28 passed; open: goals;
+    not applicable: frozen, antenna, levels, faults, record
+
+coverage passed (3 of 3), as did bench (18 of 18) and mutants (the same
+survivors 5, 12 and 93). Every figure of runs/signoff.csv came out as in the
+first record run, and the file is unchanged. goals stays open on its pending
+row alone (``bench_spread_least_beats_per_kcycle``: 906, at least 1000).
+
 Own checks
 ==========
 
