@@ -14,30 +14,30 @@ in the modes `func`, `shift` and `capture`.
 ## Status
 
 **The layout is not signed off.** `signoff run signoff/gotland_lb.toml --record` on run r17's
-handed-off database gave SIGNOFF FAIL: 27 checks passed, coverage failed, and the locked goal on
-the least spread rate stays open. Timing in every mode and corner, electrical, clocks, power, IR
-drop, DRC, LVS, routing, equivalence, the gate-level bench and the rebuilt views passed.
+handed-off database, at commit 0d2fcf5, gave SIGNOFF OPEN: 28 checks passed, and the locked goal
+on the least spread rate stays open with its row in `signoff/pending`. Timing in every mode and
+corner, electrical, clocks, power, IR drop, DRC, LVS, routing, equivalence, coverage, mutants, the
+RTL and gate-level benches and the rebuilt views passed. The `--release` run on the same database
+at commit 5811006 had passed every check that had ended (24 of them, coverage, mutants and
+gatesim among them) at 17:57, with the timing audit of capture mode and the checks behind it
+still running, so its verdict line is not on record.
 
-- coverage failed because its instrumented build of the bench draws other traffic in
-  `+test=markers` than the bench check's build (11,192 and 11,126 beats in), and with that
-  traffic out6 sends 241 data words between two markers, above the testbench's own bound of 200
-  (`out6: 241 data words between two markers, limit 200`). The bench check's build passes the
-  same run with 188 words at most. That run has no egress reset after start-up, so the
-  distributor change of this layout cannot act in it. Whether 241 words is within what the
-  interface allows, which gives no bound, or a fault of the marker path has not been analysed.
-- The goal `bench_spread_least_beats_per_kcycle` reads 906 against 1000 and stays in
-  `signoff/pending` with its cause.
-- The `--release` run on the same database (started 20 minutes after the record run) failed
-  coverage on the same run. It had passed lock, rebuilt, placement, size, structure, design, equiv, lvs, grid, crossings, bench, parasitics, electrical, slack, corners, routing, rtl, power, drc, gatesim and ir when these figures were written at 10:57, and had not ended, so its verdict line is not on record. With coverage failed it cannot give SIGNOFF PASS.
-
-The own checks pass except the clock tree check, on which the core domain misses its insertion
+The own checks pass except the clock tree check, on which r17's core domain misses its insertion
 and skew limits (section What is closed and what is open).
 
 The layout is run r17 (runs/r17_layout.rst): the whole flow from synthesis to the handed-off
 database on the RTL, constraints and flow files of commit 174b9d4, in one `make eco` in the
 working tree from an empty build folder. Its post-route stage swaps cell flavours for hold and
 moves `test_mode`'s 16 scan-output gates behind the port's input buffer, with the two changed
-nets routed and every other net held. Later commits change the bench, views and documents only.
+nets routed and every other net held.
+
+The clock tree step has changed since r17 (commit 07d4967): a clock gate whose registers span more
+than 50 um is split into copies before the tree is built, and a late gate may take its clock from
+above its driving buffer. `make` at this commit therefore builds the tree differently from r17.
+Run r18 lays out r17's placed database with the new step (runs/r18_layout.rst). After its tree
+step the core registers lie between 355.6 and 391.0 ps at SS on placement estimates. Its detailed
+routing was stopped by the machine's memory limit while a sign-off run ran beside it, so r18 has
+no routed figures yet.
 
 The patch stage of release 1.1.1 (`flow/patch.mk`, `flow/patch*.tcl`, `eco/`,
 `scripts/eco_tree.sh`, `scripts/eco_design.py` and `signoff/gotland_lb_eco.toml`) is not part of
@@ -45,9 +45,10 @@ the build or CI. Its files stay in the tree and run at commit 3b26627.
 
 ## Targets and results
 
-The layout rows are sign-off's (`signoff run signoff/gotland_lb.toml --record`, run r17, at
-commit 6f5c129 on the handed-off database) unless the row names another tool. The bench, coverage
-and mutant rows are CI's on a clean clone at 8f97994, on the same RTL and bench.
+The rows are sign-off's (`signoff run signoff/gotland_lb.toml --record`, run r17's handed-off
+database, at commit 0d2fcf5) unless the row names another tool. The line and branch coverage row
+is `scripts/coverage.sh` on a clean clone at 5811006, with the same RTL and bench, where `.ci/run`
+(`make ci`) also passed in 41 minutes, with the self-tests 30 of 30.
 
 | Target | Limit | Measured | Measured by |
 |---|---|---|---|
@@ -59,10 +60,10 @@ and mutant rows are CI's on a clean clone at 8f97994, on the same RTL and bench.
 | Bus latency | exactly 2 core cycles | 2 | signoff bench, every run |
 | Credit to next output beat | <= 6 egress cycles | 1 (largest seen) | signoff bench, +test=workload |
 | Packet held by its sender across an egress reset | dropped to its last word, counted once | DROP_COUNT +1, PKT_COUNT +3, no fragment, at 3 hold points | signoff bench, +test=egr_reset |
-| Line and branch coverage of the RTL | >= 90% each | 100% lines (1,013 of 1,013), 100% branches (426 of 426) | scripts/coverage.sh in CI |
-| Mutants caught, all modules / control | >= 26 of 30 / >= 14 of 20 | 28 of 30 / 19 of 20 | signoff mutants in CI |
+| Line and branch coverage of the RTL | >= 90% each | 100% lines (1,013 of 1,013), 100% branches (426 of 426) | scripts/coverage.sh |
+| Mutants caught, all modules / control | >= 26 of 30 / >= 14 of 20 | passed; survivors 5 and 12 (all), 93 (control) | signoff mutants |
 | Bench on the synthesized and routed netlists | every run passes | 24 of 24 | signoff gatesim |
-| Bench runs under coverage instrumentation | every run passes | **fails: +test=markers, 241 data words between two markers on out6 (bound 200)** (open) | signoff coverage |
+| Bench runs under coverage instrumentation | every run passes | 3 of 3 (+test=markers: 241 data words at most between two markers, bound 334 in that section) | signoff coverage |
 | Netlist equal to its synthesis / RTL | every register proved | equiv 6 of 6, rtl 7 of 7 | signoff equiv, rtl |
 | Setup, every mode, SS / TT / FF | >= 0 | +32.8 / +212.1 / +257.8 ps (func), +28.7 ps at SS (capture), +28.7 / +289.1 / +410.1 ps (shift) | signoff slack, 84 of 84 |
 | Hold, every mode, SS / TT / FF | >= 0 | +15.2 / +7.3 / +0.3 ps (func, capture), +2.8 ps at FF (shift) | signoff slack |
@@ -72,7 +73,7 @@ and mutant rows are CI's on a clean clone at 8f97994, on the same RTL and bench.
 | Static IR drop | <= 3% per rail | 1.24% (estimate) | signoff ir |
 | DRC, LVS, routing | 0 violations, matched | drc 3 of 3 (0 violations), lvs 7 of 7, routing 6 of 6 | signoff drc, lvs, routing |
 | Committed views equal to a fresh build | 11 of 11 | 11 of 11; read-back 81 of 81 | signoff rebuilt, make views-check |
-| Insertion delay and skew per domain, SS | <= 420 ps, <= 80 ps | **core 446.9 and 90.9 ps (func), 463.0 ps (shift)** (missed, open); egress 384.2 and 51.2 ps | scripts/clock_tree.tcl, flow's SPEF |
+| Insertion delay and skew per domain, SS | <= 420 ps, <= 80 ps | **core 446.9 and 90.9 ps (func), 463.0 ps (shift)** (missed, open); egress 384.2 and 51.2 ps | scripts/clock_tree.tcl, flow's SPEF of r17 |
 | scan_en at every clocked register input, shift | setup and hold timed, >= 0 | 18,328 of 18,328; hold +23.4 ps (FF) | scripts/scan_enable_timing.tcl, flow's SPEF |
 | Die area | <= 31,000 um2 | 30,999.0 um2, 249.048 x 124.470 um (the frozen outline) | flow/config.mk, sign-off size |
 
@@ -98,10 +99,10 @@ Closed:
   clocked register input that it reaches (doc/verification.rst, section Scan enable in shift mode);
 - `test_mode`'s port buffer: the post-route stage moves the 16 scan-output gates behind the port's
   input buffer, and sign-off's electrical check passes;
-- the Murphi models of the lanes, the watermark and the queue flush (`make model`, model/README.rst);
-- CI on a clean clone at 8f97994 passed in 39 minutes: bench 18 of 18, mutants 28 of 30 and 19 of
-  20 (survivors 5, 12 and 93, read in doc/verification.rst), coverage 100% of lines and branches,
-  the placed design's checks and early sign-off, and the self-tests 30 of 30.
+- the spacing of markers in `+test=markers`: the bound on data words between two markers follows
+  the plan's tag figures for each section, 146 words plus the section's longest packet, and a tag
+  window that misses passed tags fails it (doc/verification.rst, section Coverage);
+- the Murphi models of the lanes, the watermark and the queue flush (`make model`, model/README.rst).
 
 Open:
 
@@ -111,16 +112,18 @@ Open:
   arrives while it is read out, about B + 26 beats for packets of B beats, and two 128x64 macros
   give 128 (doc/plan.rst, section Ingress credit loop and holding FIFO depth). The requirements fix
   both the FIFO and the rate, so the goal cannot be met by this architecture at 2,048 bytes.
-- The core clock domain misses the specification's budget: insertion 446.9 ps (limit 420) and
+- r17's core clock domain misses the specification's budget: insertion 446.9 ps (limit 420) and
   skew 90.9 ps (limit 80) in func at SS, 463.0 ps in shift, from `scripts/clock_tree.tcl` on the
-  flow's SPEF (`make final-checks` fails on it). Many gated groups arrive about 40 ps after the
-  ungated registers, and the marker unit's gated branch spreads 70 ps under one gate, behind a
-  long wire (runs/r17_layout.rst, section Clock tree). An ECO that takes out its two balance
-  buffers would still leave skew above 80 ps by the run's own figures, so the tree step itself
-  needs the mend, in the next layout.
-- The coverage check's failure on marker spacing (section Status) needs its cause found: either
-  the testbench's bound of 200 words is too tight for the 1,500-byte packets of `+test=markers`,
-  or a marker waits longer than the marker path should let it.
+  flow's SPEF (`make final-checks` fails on it). Gated groups arrived up to 48 ps after the
+  ungated mean, and the marker unit's gated branch spread 70 ps under one gate that clocked
+  registers 134 um apart (runs/r17_layout.rst, section Clock tree). The tree step now splits such
+  gates and raises late ones (commit 07d4967). On r17's placement it brings the core registers
+  from 373.0 to 422.9 ps down to 355.6 to 391.0 ps on placement estimates, which are not the
+  routed figures. Run r18 with it stopped in detailed routing, out of memory beside a sign-off
+  run, so the budget stays open. r18 starts again at detailed routing, alone on the machine, and
+  then needs its own checks and sign-off runs.
+- r17 and its sign-off runs were not made by one `make signoff` from a clean checkout, and `make`
+  at this commit builds the clock tree of r18, not of r17.
 - The scan stitch (`flow/scan_stitch.tcl`) gates the scan outputs at the `test_mode` port net, and
   only the post-route stage moves them behind the buffer.
 - The post-route stage's full form (`ECO_EDITS=all`) reads its own setup wrongly after the swaps,
@@ -139,7 +142,7 @@ Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench and its mutants, coverage and its bad inputs, the flow through placement with its checks and early sign-off, the own checks' self-tests (39 minutes on 15 cores beside a routing run) |
+| `make ci` | the test command: the bench and its mutants, coverage and its bad inputs, the flow through placement with its checks and early sign-off, the own checks' self-tests (41 minutes on a clean clone at 5811006, beside a sign-off run) |
 | `make bench`, `make coverage` | the bench through `signoff run`, and its line and branch coverage |
 | `make place`, `make place-check`, `make check-floorplan`, `make early` | synthesis, floorplan, grid, scan swap and stitch, placement, and the checks of the placed design |
 | `make cts`, `make route`, `make final`, `make eco` | clock tree, routing, fill, extraction and GDS, then the post-route stage (flavour swaps for hold, the `test_mode` port rewire with its two nets routed, extraction and GDS): the handed-off database |
@@ -151,6 +154,7 @@ Debian package `rumur`.
 `build/` holds every result and is never committed. The flow's stages run on twelve threads, one
 after another. Make builds a stage again only when its inputs are newer.
 
-The bench, coverage and mutant figures are CI's on a clean clone at 8f97994. The layout and
-sign-off figures are run r17's (runs/r17_layout.rst): the flow and its post-route stage from commit
-174b9d4, views and sign-off at 6f5c129.
+The layout and sign-off figures are run r17's (runs/r17_layout.rst): the flow and its post-route
+stage from commit 174b9d4, views at 6f5c129, and sign-off at 0d2fcf5 (`--record`) and 5811006
+(`--release`). The coverage figures are `scripts/coverage.sh` on a clean clone at 5811006. The
+tree-step figures of r18 are from commit 07d4967 (runs/r18_layout.rst).
