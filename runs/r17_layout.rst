@@ -178,13 +178,14 @@ first record run, and the file is unchanged. goals stays open on its pending
 row alone (``bench_spread_least_beats_per_kcycle``: 906, at least 1000).
 
 ``signoff run signoff/gotland_lb.toml --release -j 4`` at commit 5811006 on the
-same database started at 15:31, after the record run, at low priority beside
-run r18's router. By 17:57 it had passed lock, rebuilt, size, placement,
-structure, design, lvs, grid, equiv, crossings, macros, rtl, coverage, power,
-bench, parasitics, electrical, corners, slack, ir, routing, gatesim, drc and
-mutants. The timing audit of capture mode, which took 32 minutes in the record
-run, was still running, and exceptions, constrained, clocks, sdc, goals and
-record had not ended, so the verdict line is not on record.
+same database, from 15:31 to 18:02, at low priority beside run r18's router::
+
+    SIGNOFF FAIL gotland_lb (not signed off): 29 passed; failed: goals;
+    not applicable: frozen, antenna, levels, faults
+
+record passed (22 of 22 figures equal to runs/signoff.csv). goals failed on the
+rate goal alone, because a release run takes no pending row. Every other check
+passed as in the record run.
 
 Own checks
 ==========

@@ -18,9 +18,9 @@ handed-off database, at commit 0d2fcf5, gave SIGNOFF OPEN: 28 checks passed, and
 on the least spread rate stays open with its row in `signoff/pending`. Timing in every mode and
 corner, electrical, clocks, power, IR drop, DRC, LVS, routing, equivalence, coverage, mutants, the
 RTL and gate-level benches and the rebuilt views passed. The `--release` run on the same database
-at commit 5811006 had passed every check that had ended (24 of them, coverage, mutants and
-gatesim among them) at 17:57, with the timing audit of capture mode and the checks behind it
-still running, so its verdict line is not on record.
+at commit 5811006 gave SIGNOFF FAIL: 29 checks passed, record among them (22 of 22 figures equal to
+runs/signoff.csv), and goals failed on the same rate goal, since a release run takes no pending
+row.
 
 The own checks pass except the clock tree check, on which r17's core domain misses its insertion
 and skew limits (section What is closed and what is open).
